@@ -20,13 +20,22 @@ module fakeregfile_64x64 (
         end
     end
 
-    // Write under mask, then apply an armed bit flip
+    // Flip one stored bit when the bench arms this instance
+    logic        flip;
+    logic [63:0] flip_mask;
+
+    assign flip = rop_tb_pkg::sram_flip_armed && rop_tb_pkg::sram_flip_scope == $sformatf("%m");
+    assign flip_mask = 64'd1 << rop_tb_pkg::sram_flip_bit;
+
+    // Write under mask, with the flip folded into a write of the same word
     always_ff @(posedge wclk) begin
         if (wen_in) begin
-            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+            mem[waddr_in] <= ((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in)) ^ (flip && rop_tb_pkg::sram_flip_word == int'(waddr_in) ? flip_mask : 64'd0);
         end
-        if (rop_tb_pkg::sram_flip_armed && rop_tb_pkg::sram_flip_scope == $sformatf("%m")) begin
-            mem[rop_tb_pkg::sram_flip_word][rop_tb_pkg::sram_flip_bit] <= ~mem[rop_tb_pkg::sram_flip_word][rop_tb_pkg::sram_flip_bit];
+        if (flip && !(wen_in && rop_tb_pkg::sram_flip_word == int'(waddr_in))) begin
+            mem[rop_tb_pkg::sram_flip_word] <= mem[rop_tb_pkg::sram_flip_word] ^ flip_mask;
+        end
+        if (flip) begin
             rop_tb_pkg::sram_flip_armed <= 1'b0;
         end
     end

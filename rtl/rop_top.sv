@@ -27,7 +27,7 @@ module rop_top (
 );
 
   // Must equal the default WQ_DEPTH of rop_slice, which is instantiated without override.
-  localparam int WQ_DEPTH = 40;
+  localparam int WQ_DEPTH = 32;
 
   logic              core_rst_n;
   logic              ready_allow;
