@@ -1,0 +1,36 @@
+include = "signoff/rop_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/rop_top/1_synth.v"
+odb = "build/rop_top/6_final.odb"
+gds = "build/rop_top/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "rop_slice"
+lef = "build/rop_slice/views/rop_slice.lef"
+gds = "build/rop_slice/6_final.gds"
+lib = { slow = "build/rop_slice/views/rop_slice_ss.lib", fast = "build/rop_slice/views/rop_slice_ff.lib", typical = "build/rop_slice/views/rop_slice_tt.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rop_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rop_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the top's clk and hclk chains stitched by placement in the flow"
