@@ -57,8 +57,9 @@ Ports of rop_top
 Ports of rop_slice
 ------------------
 
-The parameter ``WQ_DEPTH`` (default 40, allowed 32 to 48) sets the wait-queue depth, and the top
-uses the default.
+The parameter ``WQ_DEPTH`` (default 32, allowed 32 to 48) sets the wait-queue depth. The default
+was set from the first synthesis, as the specification explains in section Size. The top uses the
+default, and its credit count for each slice equals it.
 
 .. csv-table::
    :header: Name,Dir,Width,Clock,Meaning
@@ -86,8 +87,10 @@ uses the default.
 A slice receives at most one fragment a cycle, and the fragments it has received and not yet granted
 never exceed ``WQ_DEPTH``. A fragment on ``in_*`` in cycle c is granted on ``gnt_*`` in cycle c+4 at
 the earliest, and a release on ``rls_*`` in cycle c wakes a waiter on ``gnt_*`` in cycle c+4 at the
-earliest. ``err_release`` and ``stat_waited`` are one-cycle pulses, at most 3 cycles after their
-cause.
+earliest. A release of index i on ``rls_*`` in cycle c is accepted when i is in flight, or is on
+``gnt_index`` with ``gnt_valid`` high in cycle c+1. ``err_release`` is high in cycle c+2 when a
+release on ``rls_*`` in cycle c was dropped. ``stat_waited`` is high in cycle c+4 when the fragment
+on ``in_*`` in cycle c was not granted at once and waits. Both are one-cycle pulses.
 
 AHB registers
 -------------
@@ -100,7 +103,7 @@ AHB registers
    0x04,``CTRL``,RW,Counter control
    0x08,``STATUS``,"W1C, RO",Sticky error bits and ``init_done``
    0x0C,``FRAGMENTS``,RO,Lanes that transferred on the west port
-   0x10,``WAITED``,RO,Fragments that took a wait-queue entry
+   0x10,``WAITED``,RO,Fragments that were not granted at once and waited
    0x14,``STALLS``,RO,Cycles with any ``frag_valid`` high and ``frag_ready`` low
 
 .. csv-table:: Register bits
@@ -135,7 +138,8 @@ a slice's indices in order.
 ``frag_ready`` is high in a cycle when staging B is empty in that cycle, the core logic is out of
 reset and every slice has raised ``stat_init_done``. A group with at most two fragments for each
 slice, arriving when the slices' intake queues and credits keep up, leaves staging A in one cycle
-and does not lower ``frag_ready``.
+and does not lower ``frag_ready``. Every group that transfers is accepted whole, and nothing is
+dropped.
 
 Ordering
 ~~~~~~~~
@@ -150,11 +154,11 @@ Releases and wakes
 ~~~~~~~~~~~~~~~~~~
 
 A release lane transfers whenever its ``rel_valid`` bit is high. A release is accepted when its ID
-is in flight and no lower lane of the same cycle carries the same ID. An ID is in flight from 2
-cycles before its wake appears until its release is accepted. A release that is not
-accepted is dropped and sets ``STATUS.release_error``. A release should only follow the wake of its
-fragment. One that arrives in the cycle of that wake or up to 3 cycles before it is taken as the
-fragment's release, and one that arrives earlier is dropped and flagged.
+is in flight and no lower lane of the same cycle carries the same ID. Counted at the east port, an
+ID is in flight from 3 cycles before its wake until its release is accepted. A release that is not accepted is dropped and sets
+``STATUS.release_error``. A release should only follow the wake of its fragment. One that arrives
+in the cycle of that wake or up to 3 cycles before it is taken as the fragment's release, and one
+that arrives earlier is dropped and flagged.
 
 Wake lane n carries the fragments of slice n, at most one a cycle. ``wake_id`` on lane n is the
 fragment's ID, {index, n}. Wakes on different lanes of one cycle carry no order between them.
@@ -169,12 +173,13 @@ data phase, so a read that directly follows a write to the same register returns
 ``ahb_haddr[1:0]`` and ``ahb_hsize`` are not decoded.
 
 ``CTRL`` reaches the ``clk`` domain through a two-flop synchronizer and takes effect at most 4
-``clk`` cycles after the write's data phase. A status event is visible in ``STATUS`` at most 16
-``hclk`` cycles after the ``clk`` cycle in which it occurred, and so is a change of ``init_done``.
-A counter read returns the exact count once the counted events have stopped for 32 ``hclk``
-cycles. ``FRAGMENTS`` counts every lane that transfers, including fragments that break the ID
-rule. ``WAITED`` counts every fragment that took a wait-queue entry, once. No counter counts while
-the core logic is in reset.
+``clk`` cycles after the write's data phase. Its two bits may take effect a cycle apart. A status
+event is visible in ``STATUS`` at most 16 ``hclk`` cycles after the ``clk`` cycle in which it
+occurred, and so is a change of ``init_done``. A counter read returns the exact count once the
+counted events have stopped for 32 ``hclk`` cycles. ``FRAGMENTS`` counts every lane that
+transfers, including fragments that break the ID rule. ``WAITED`` counts every fragment that was
+not granted at its first decision in its slice, once. No counter counts while the core logic is in
+reset.
 
 Latency and contention bounds
 -----------------------------
@@ -193,14 +198,21 @@ Under contention the wake of a fragment comes later by one cycle for each of the
 - each older eligible waiter of its slice, which is granted first,
 - each older fragment of its slice that was not yet dispatched when it transferred, which
   includes the lower lanes of its own group,
+- each cycle that its group waited in staging B, because a group in B starts only once staging A
+  has drained,
 - for a wake that follows a release, each release-table word of the slice that was queued ahead
-  of that release's word when it arrived, including those of lower lanes in the same cycle,
-- each cycle in which the slice has no credit or a full scoreboard write queue holds its grant or
-  its release select.
+  of that release's word when it arrived, including those of lower lanes in the same cycle, plus
+  up to 2 cycles for each of those words while a scoreboard write queue is full,
+- each cycle in which the slice has no credit, or the scoreboard write queue of the fragment's
+  bank is too full to take its grant, or a full write queue holds the release that unblocks it.
 
-A waiter is eligible when none of its samples is held by a granted fragment, no older waiter
-conflicts with it and no release of its own index is pending. A fragment that is unblocked when it
-reaches its decision but loses the grant to an older waiter is granted in the next free cycle.
+A waiter is eligible when none of its samples is held by a granted fragment, no older conflicting
+fragment is still waiting and no release of its own index is pending. A fragment that is unblocked
+when it reaches its decision but loses the grant to an older waiter is granted in the next free
+cycle. Waiters whose bank write queue is full are passed over for that cycle, so a younger waiter
+of another bank can be granted first. A steady stream of release clears into one bank keeps that
+bank's write queue busy. Because the test for room counts the clears that wait, the stream can
+hold grants to that bank until the release backlog drains.
 
 Where requests meet
 -------------------
@@ -219,8 +231,9 @@ A release and an intake of one ID
 
 The rasterizer may send a new fragment with an ID in the same cycle as the release of that ID's
 old fragment, or in any later cycle. The new fragment is never granted before the old release has
-read its table entry, because the own-index test holds its grant until then. The old release frees
-only the old fragment's samples, and ``STATUS.release_error`` stays clear.
+read its table entry and cleared its samples, because the own-index test holds its grant until
+then. The old release frees only the old fragment's samples, and ``STATUS.release_error`` stays
+clear.
 
 When the old release was not queued behind other words, the new fragment is woken as if the ID were
 free, 7 cycles after its transfer. When the old release waits in a backlog, the new fragment waits
@@ -229,13 +242,23 @@ the two bounds, 7 cycles after its own transfer or 6 cycles after the old releas
 the contention bounds say. A new fragment sent before the old release arrives breaks the ID rule of
 the rasterizer and is not detected.
 
-A grant and a release on one scoreboard word
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+A grant and a release on one pixel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When a grant sets and a release clears samples of one scoreboard word in one cycle, the clear is
-applied first and then the set. A granted fragment therefore always holds all its samples until
-its own release, even when the release in that cycle unblocked it. A later conflicting fragment
-waits for the granted fragment's release.
+The clear of a release can still wait in the slice when the set of a fragment that it unblocked
+arrives, and both then meet in one write to the pixel. The clear is applied first and then the set.
+A granted fragment therefore always holds all its samples until its own release, even when it was
+unblocked by a release whose clear was written in the same cycle as its set. A later conflicting
+fragment waits for the granted fragment's release. Writes to different pixels of one scoreboard
+word do not affect each other.
+
+A release and the grant of its own fragment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A release that arrives 3 cycles before the wake of its fragment meets the fragment's grant in the
+slice, in the cycle in which the grant writes the fragment's release-table entry. The release is
+accepted, and when it is served in that cycle it uses the entry being written. It frees exactly the
+fragment's samples, and ``STATUS.release_error`` stays clear. The fragment is still woken.
 
 Two pending entries of one release-table word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -243,7 +266,8 @@ Two pending entries of one release-table word
 The indices 2k and 2k+1 of a slice share release-table word k. When both are pending they are
 served together with one table read, at the position of the older release in the queue. The younger
 release is then served with no wait of its own, and the waiters of both become eligible in the same
-cycle and wake oldest first, one a cycle.
+cycle and wake oldest first, one a cycle. When the younger release arrives after the word has
+already been selected for the older one, it queues word k again and is served on its own.
 
 Eight releases to one slice in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,8 +275,8 @@ Eight releases to one slice in one cycle
 All eight are accepted when their IDs are in flight and distinct. Lane order is age order inside
 the cycle. Their words join the slice's queue in lane order behind the words already queued, and
 the slice serves one word a cycle, oldest first. The release on lane n therefore waits one cycle for
-each distinct word queued ahead of it. With an empty queue the last of eight distinct words is
-served 7 cycles after the first.
+each distinct word queued ahead of it. With an empty queue and no full write queue, the last of
+eight distinct words is served 7 cycles after the first.
 
 Releases of one ID
 ~~~~~~~~~~~~~~~~~~
@@ -270,6 +294,10 @@ The group is accepted whole. Its slice takes at most two of its fragments a cycl
 so the group stays in staging A for more than one cycle. A group that transfers in that cycle goes
 to staging B, and ``frag_ready`` is low from the next cycle until B is empty. Nothing is dropped,
 and the fragments of one slice reach it in lane order.
+
+With three fragments for one slice and room in its intake queue, two leave staging A in the cycle
+after the transfer and the third one cycle later. A group that transfers in the cycle after the
+first waits in B, and ``frag_ready`` is low for one cycle.
 
 A fragment that breaks the ID rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -289,10 +317,11 @@ Resets
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``rst_n`` is synchronized by two flops. ``frag_ready`` is low after the fourth rising ``clk`` edge
-after ``rst_n`` falls at the latest, and the rest of the core logic is in reset from the next edge.
-The groups that transfer between the fall of ``rst_n`` and the fall of ``frag_ready`` are accepted
-and then cancelled.
+``rst_n`` is synchronized by two flops. ``frag_ready`` is low after the third rising ``clk`` edge
+after ``rst_n`` falls, or the fourth when the synchronizer resolves late. The top's core logic
+takes its reset values at the next edge and the slices one edge after that. ``wake_valid`` can
+still be high until the top's core logic is reset. The groups that transfer between the fall of
+``rst_n`` and the fall of ``frag_ready`` are accepted and then cancelled.
 
 A core reset cancels every fragment ID. Every fragment accepted before ``frag_ready`` falls,
 waiting or granted, is erased and never woken. The rasterizer frees all its IDs. The shader cluster
@@ -301,12 +330,13 @@ arrive while the core logic is in reset are ignored and set no status bit. After
 of an ID that is not in flight is flagged and dropped like any other.
 
 The core logic stays in reset while ``rst_n`` is low. After ``rst_n`` rises, every slice clears its
-scoreboard in 128 cycles and ``frag_ready`` rises at most 160 cycles after ``rst_n`` rose. The
-first group offered in the first cycle with ``frag_ready`` high is accepted. ``wake_valid`` is low
-from the reset until the first new fragment is woken.
+scoreboard in 128 cycles, and ``frag_ready`` rises about 136 cycles after ``rst_n`` rose, at most
+160. The first group offered in the first cycle with ``frag_ready`` high is accepted.
+``wake_valid`` is low from the reset of the top's core logic until the first new fragment is woken.
 
-A core reset leaves every AHB register as it is and sets or clears no status bit. The counters are held at
-zero during the reset and count again from zero after it. ``STATUS.init_done`` reads 0 from the reset until every slice has finished its clear.
+A core reset leaves every AHB register as it is and sets or clears no status bit. The counters are
+held at zero during the reset and count again from zero after it. ``STATUS.init_done`` reads 0
+from the reset until every slice has finished its clear.
 
 AHB reset alone
 ~~~~~~~~~~~~~~~
@@ -317,5 +347,6 @@ after ``hresetn`` rises is taken. The ``clk`` side of the status and counter han
 idle through a synchronized copy of ``hresetn``, so status events that occur from 16 ``hclk``
 cycles before ``hresetn`` falls until 4 ``clk`` cycles after it rises may be lost. Because
 ``count_enable`` returns to 0, the counters stop within 4 ``clk`` cycles and keep their values.
-Transfers whose address phase falls while ``hresetn`` is low are ignored. Fragments, releases and
-wakes are not affected.
+``FRAGMENTS``, ``WAITED``, ``STALLS`` and ``STATUS.init_done`` read 0 after the reset until the
+first snapshot arrives, within 20 ``hclk`` cycles after ``hresetn`` rises. Transfers whose address
+phase falls while ``hresetn`` is low are ignored. Fragments, releases and wakes are not affected.

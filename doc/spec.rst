@@ -43,12 +43,12 @@ The two paths below are the block's fixed latencies, counted in ``clk`` cycles a
    :header: Cycle,Place,Work
    :widths: 8 30 62
 
-   0,West port,"Transfer, captured into staging register A at the end of the cycle"
+   0,West port,"Transfer and ID-rule check, captured into staging register A at the end of the cycle"
    1,"West strip, spine","Intake queue (passed straight through when empty), top dispatch register"
    2,Spine,"Wires to the slice, captured in the slice's intake register (``in_*``)"
-   3 (I3),Slice,"Scoreboard read address, wait-queue compare"
-   4 (I4),Slice,SRAM read data captured in the read-data register
-   5 (I5),Slice,"Bypass of queued scoreboard writes, grant decision, grant register loaded"
+   3 (I3),Slice,"Wait-queue entry taken and dependency count set, scoreboard read of the fragment's bank, write-queue and clear-register lookup"
+   4 (I4),Slice,The fragment's byte of the SRAM read data captured in the read-data register
+   5 (I5),Slice,"Bypass of the tracked scoreboard writes, grant decision, grant register loaded"
    6,Spine,"``gnt_valid`` high, top wake register loaded"
    7,East port,``wake_valid`` high
 
@@ -57,10 +57,10 @@ The two paths below are the block's fixed latencies, counted in ``clk`` cycles a
    :widths: 8 30 62
 
    0,East port,Release lane captured with its slice decode in the east-strip release register
-   1,Spine,"Wires to the slice, captured in the slice's release input register"
-   2 (R2),Slice,"In-flight test, pending bit set, oldest-first select with incoming releases bypassed into it, release-table read address"
-   3 (R3),Slice,"Table data (both entries of the word) clears the waiters' B masks and the fragments in I3 to I5, scoreboard clears queued"
-   4 (R4),Slice,"Eligibility (registered at the end of R3), oldest-eligible select, grant register loaded"
+   1,Spine,"Same-ID check of the lanes, wires to the slice, captured in the slice's release input register"
+   2 (R2),Slice,"In-flight test, pending bit set, word pushed, oldest-first select with incoming releases bypassed into it, release-table read address"
+   3 (R3),Slice,"Table data (both entries of the word) clears B in every entry and the bypass of I3 and I4, clears the pending bits and loads the scoreboard clear register. Eligibility registered."
+   4 (R4),Slice,"Oldest-eligible select, grant register loaded"
    5,Spine,Top wake register loaded
    6,East port,``wake_valid`` high
 
@@ -72,6 +72,10 @@ interface specification, section Latency and contention bounds, gives the delay 
 intake queues can spend the spare cycle of the intake path once, when a group holds two fragments
 for one slice.
 
+A release that reaches the east port up to 3 cycles before the wake of its fragment is still taken
+as that fragment's release. In the earliest case it reaches R2 in the cycle in which the fragment
+is in the grant register (see Release queue below).
+
 Slice
 -----
 
@@ -82,141 +86,252 @@ A slice holds the following units.
    :widths: 20 80
 
    Intake,"One fragment per cycle from the top (``in_valid``, ``in_tile``, ``in_pixel``, ``in_cov``, ``in_index``). There is no ready, because the top holds credits."
-   Scoreboard,Four banks of ``fakeregfile_128x64`` holding the samples of granted fragments.
-   Wait queue,"``WQ_DEPTH`` entries (default 40) of tile, pixel, coverage, index, a blocking mask B and a dependency row D, with an age matrix."
+   Scoreboard,"Four banks of ``fakeregfile_128x64`` holding the samples of granted fragments, each with a write queue of four pixel slots, and a clear register for two release clears."
+   Wait queue,"``WQ_DEPTH`` entries (32, set from the first synthesis, see Size) of tile, pixel, coverage, index, a blocking mask B, a dependency count D and an own-index flag, with an age matrix."
    Release table,"One ``fakeregfile_64x64`` with two entries a word, addressed by index."
-   Release queue,"128 pending bits, 128 in-flight flags and a FIFO of release-table words."
+   Release queue,"128 pending bits, 128 in-flight flags and a FIFO of 64 release-table word numbers."
    Grant,"One grant a cycle, to the oldest eligible waiter, else to the intake fragment when it is unblocked."
 
 Waiting and release rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A wait-queue entry holds two masks. B holds the entry's samples that granted fragments still hold.
-D has a bit for every older waiter at the same tile slot and pixel whose coverage overlaps. A
-waiter is eligible when B and D are empty and no release of its own index is pending.
+Every fragment takes a wait-queue entry in I3, whether it will wait or not, and the top's credits
+make sure that an entry is free. The entry is freed at the end of the cycle in which its fragment
+is granted. It becomes a waiter when its fragment passes I5 without a grant.
+
+Besides the fragment's fields, an entry holds three pieces of state. B holds the entry's samples
+that granted fragments still hold. D counts the older fragments at the same tile slot and pixel
+whose coverage overlaps, and the own-index flag marks a release of the entry's index that is still
+pending. A waiter is eligible when D is zero, B is empty and the flag is clear.
 
 The state changes as follows:
 
-- Intake of F. In I3, D collects the older waiters and the fragments ahead of F in the pipeline
-  (I4 and I5) that share its tile slot and pixel and overlap its coverage. In I5, B is the
-  scoreboard samples under F's coverage after the bypass. F is granted in I5 when B, D and the
-  own-index test allow it and no older waiter is eligible. Otherwise F takes a wait-queue entry. A
-  D bit that names a fragment still in the pipeline is resolved when that fragment is granted or
-  takes its entry.
-- Grant of X. Every waiter W with D[X] set clears it and adds the samples that X and W share to its
-  B. The grant sets the samples in the scoreboard, writes X's release-table entry, sets X's
-  in-flight flag and drives ``gnt_valid`` and ``gnt_index``.
-- Release of R, after the release-table read. Every waiter at R's tile slot and pixel clears R's
-  samples from B, and the scoreboard clears them.
+- Intake of F. In I3, D is set to the number of valid entries at F's tile slot and pixel whose
+  coverage overlaps F's. The fragments ahead of F in I4 and I5 already hold entries, so they are
+  counted too. In I5, F is granted when no waiter is selected, D and B are empty, the bypassed
+  scoreboard samples under its coverage are empty, the own-index test passes and its bank's write
+  queue has room. Otherwise its entry becomes a waiter. B then takes the bypassed samples, less the
+  release clears of that cycle and plus the samples shared with that cycle's grant.
+- Grant of X, in the cycle in which X is in the grant register. Every valid entry at X's tile slot
+  and pixel whose coverage overlaps X's decrements D and adds the samples that it shares with X to
+  B. The grant pushes its set into the write queue of its bank, writes X's release-table entry,
+  sets X's in-flight flag and drives ``gnt_valid`` and ``gnt_index``. X's entry is no longer
+  valid in that cycle, so the select cannot pick it again.
+- Release of R, when R3 applies the table data. Every entry at R's tile slot and pixel, waiter or
+  pipeline fragment, clears R's samples from B. The bypass of I3 and I4 takes the clear, R's
+  pending bit clears and the scoreboard clear register takes the clear.
 
-Every grant and release update applies in the same cycle to the waiters, to the entry being written
-and to the fragments in I3 to I5. Without that, a fragment that passes its decision while an update
-is in flight keeps a D bit or a B sample that nothing will clear, and its pixel and then the slice
-hang. These rules keep the invariant that every sample of a pixel is held by at most one granted
-fragment.
+The count is exact because a fragment is never granted while an older overlapping fragment holds
+an entry, since its own count includes that fragment. Every entry that a grant reaches is
+therefore younger than the granted fragment and counted it, and every fragment that an entry
+counted decrements it once when it is granted. A fragment granted before F reaches I3 has left the
+queue, so F does not count it and sees its set through the scoreboard bypass. The count replaces a
+``WQ_DEPTH`` x ``WQ_DEPTH`` dependency matrix. The age matrix stays, for the oldest-eligible
+select.
 
-The own-index test holds back a grant of index i, from the wait queue or from intake, while
-``pending[i]`` is set, is being set in this cycle, or a release of i has been selected and its
-table data has not yet been applied. A reused index must not overwrite the entry that a pending
-release is about to read. The test also means that a release-table read never needs the entry
-that a grant writes in the same cycle.
+Every grant and release update applies in the same cycle to the waiters, to the entries of the
+fragments in I3 to I5 and to the bypass. Without that, a fragment that passes its decision while an
+update is in flight keeps a count or a B sample that nothing will clear, and its pixel and then the
+slice hang. These rules keep the invariant that every sample of a pixel is held by at most one
+granted fragment.
 
-Eligibility only rises while an entry waits, so the oldest-eligible select works from eligibility
-registered one cycle earlier. That register is masked with the entries granted in the current and
-the previous cycle, because a waiter granted at the end of one cycle is still marked eligible in
-the register loaded in that cycle. A fragment that is unblocked at its decision but loses the grant
-to an older waiter enters the select in the next cycle, so each older eligible waiter costs it one
-cycle.
+The own-index test holds back the grant of index i. An intake fragment fails it in I5 while
+``pending[i]`` is set or a release of i is accepted in that cycle. The pending bit stays set from
+the release's acceptance until R3 applies its clears, so it also covers a release that has been
+selected and not yet applied. A fragment that fails the test keeps the result in its own-index
+flag, which clears when the release of i retires. A reused index therefore never overwrites the
+entry that a pending release is about to read.
+
+Eligibility is computed every cycle from that cycle's entry state and R3 clears, and registered.
+The oldest-eligible select works from the register. An entry granted in one cycle is already
+invalid in the next cycle's computation, so the register needs masking only with the entry in the
+grant register. Waiters whose bank write queue has no room are left out of the select. A fragment
+that is unblocked in I5 but loses the grant to an older waiter enters the select in the next
+cycle, so each older eligible waiter costs it one cycle.
 
 Release queue
 ~~~~~~~~~~~~~
 
-Releases are served oldest first, by release-table word. In R2 a release of index i is accepted when
-``inflight[i]`` is set and no older lane of the same cycle carries the same index. Acceptance sets
-``pending[i]``, clears ``inflight[i]`` and pushes word i>>1 into a FIFO of 64 word numbers, unless
-that word is already queued. In that case the release is served together with its partner, which
-only makes it earlier. Every word is queued at most once, so the FIFO never overflows. Up to eight
-releases are accepted in a cycle, compacted in lane order, and two accepted releases of one word in
-one cycle push once. A release that fails the test is dropped and pulses ``err_release``. The
-in-flight flag drops at acceptance rather than after the table read, so a repeated release is seen
-at once.
+Releases are served oldest first, by release-table word. In R2 a release of index i is accepted
+when i is in flight, or is the index in the grant register, and no lower lane of the same cycle
+carries the same index. Acceptance sets ``pending[i]`` and clears ``inflight[i]``. A release that
+is not accepted is dropped, and ``err_release`` pulses in the next cycle. The in-flight flag drops
+at acceptance rather than after the table read, so a repeated release is seen at once.
 
-Each cycle the select takes the head of the FIFO, or, when the FIFO is empty, the oldest incoming
-accepted word. An accepted release whose word is selected in the same cycle retires with it.
-Selection clears the pending bits of the word. Both pending entries of the selected
-word retire together on one table read, so the slice retires up to two releases a cycle. A backlog
-therefore drains while arrivals average one a cycle per slice, which is the rate at eight fragments
-a cycle. The wait queue and the scoreboard take two release clears a cycle. A full scoreboard write
-queue holds the select.
+Up to eight releases are accepted in a cycle. They push their words (i>>1) into a FIFO of 64 word
+numbers, compacted in lane order. A word is not pushed when a lower lane has pushed it in the same
+cycle, or when its partner entry is pending and not yet in R3. In that case the release is served
+together with its partner, which only makes it earlier. Every word is queued at most once, so the
+FIFO never overflows.
+
+Each cycle the select takes the head of the FIFO, or, when the FIFO is empty, the word of the
+oldest release accepted in that cycle, which is then pushed and popped in the same cycle. The
+selected word retires every entry of the word that is pending and not already in R3, or accepted in
+that cycle. Both entries retire on one table read, so the slice retires up to two releases a cycle.
+A backlog therefore drains while arrivals average one a cycle per slice, which is the rate at eight
+fragments a cycle. The wait queue and the scoreboard take two release clears a cycle.
+
+R3 applies its clears only when the scoreboard clear register can pass every clear it holds to the
+write queues in that cycle. Otherwise R3 holds. The release-table output is held, because no new
+read is issued, and R2 selects nothing. Acceptance, pushes and error flags carry on during the
+hold. The pending bits of the word clear when R3 applies the clears, not at the select.
+
+A release accepted in the cycle in which its fragment is in the grant register can be selected in
+that cycle. Its table read then misses the entry that the grant is writing, because the SRAM read
+does not see a write in the same cycle. The grant's entry is carried into R3 beside the read data
+and used in place of it.
 
 Scoreboard
 ~~~~~~~~~~
 
 The scoreboard holds 32 tile slots of 128 pixels with 8 samples each, which is 512 words of 64
-bits in four banks of 128 words. A word holds eight pixels of one tile slot, and the write mask
-updates only the samples that change. A slice needs two writes for each fragment (the set at grant
-and the clear at release) from four banks with one write port each, so the bank is a hash of x, y
-and tile-slot bits. The hash sends row walks, column walks and the same pixel in successive tile
-slots to different banks.
+bits in four banks of 128 words. A word holds eight pixels of one tile slot, one byte each, and the
+write mask updates only the samples that change. A slice needs two writes for each fragment (the
+set at grant and the clear at release) from four banks with one write port each, so the bank is a
+hash of x, y and tile-slot bits. The hash sends row walks, column walks and the same pixel in
+successive tile slots to different banks.
 
-Each bank has a small write queue that merges every write to a word it already holds. Within one
-cycle, clears apply before sets to the same word (new = (old & ~clear) | set). The read bypass
-gives every intake fragment the effect of every queued write at its read and of every write queued
-after it up to its decision. A full queue never drops a write. It holds back grants to its bank
-(the fragment keeps its wait-queue entry) and holds the release select.
-
-After reset the slice writes zeros to every word, all banks at once in 128 cycles, and then raises
-``stat_init_done``.
+In I3 only the fragment's bank is read, at the hashed word. In I4 the fragment's byte of the read
+data goes into the read-data register. After reset the slice writes zeros to every word, all banks
+at once in 128 cycles, and then raises ``stat_init_done``.
 
 Bank hash
 ^^^^^^^^^
 
-The bank hash is defined by the slice RTL and will be stated here.
+In the table below, u is x[4:2], v is y[4:1] (so ``in_pixel`` is {v, u}) and t is the tile slot.
+It gives the place of a pixel's eight samples.
 
-Write-queue depth
-^^^^^^^^^^^^^^^^^
+.. csv-table::
+   :header: Item,Value
+   :widths: 30 70
 
-The depth of the scoreboard write queues is defined by the slice RTL and will be stated here.
+   Bank bit 1,x[2] ^ y[4] ^ t[1]
+   Bank bit 0,x[3] ^ y[1] ^ t[0] ^ t[2]
+   Word address in the bank,"{t[4:0], y[4:3]}"
+   Byte in the word,"{y[2:1], x[4]}, byte k in bits 8k+7 to 8k"
+   Bit in the byte,Sample k in bit k
+
+Each of the 4,096 pairs of tile slot and pixel has its own bank, word and byte. A step of one in u,
+in v or in the tile slot always changes the bank. Over any 16 steps of a row, column, diagonal,
+anti-diagonal, tile-slot or row-and-tile-slot walk, each bank receives exactly four fragments.
+
+Write queues
+^^^^^^^^^^^^
+
+Each bank has a write queue of four slots. A slot holds one pixel, as a 10-bit key (word address and
+byte), an 8-bit set mask and an 8-bit clear mask. Every cycle the oldest slot is written to the bank
+under the byte mask of its set and clear bits. A write to a pixel that already has a slot merges
+into it, except into the slot being written in that cycle, in which case the write takes a new
+slot. Writes to one pixel in one cycle share a slot. Within a slot, clears apply before sets
+(clear = clear | c, set = (set & ~c) | s), so a clear and a later grant's set of the same samples
+leave the samples set. The grant set has the first claim on a new slot.
+
+Release clears from R3 go first into the clear register, which holds up to two clears and passes
+them to the write queues. While R3 holds, the write queues keep taking held clears as slots
+free up, and R3 holds for at most 2 cycles for each word.
+
+A bank's grants are held whenever its queue could be full in the next cycle. The test is that the
+slots in use, less the slot written in this cycle, plus the grant set and the held clears of this
+cycle, reach four. It comes from registered values only. A held waiter stays out of the select, and
+an intake fragment of that bank is not granted and keeps its entry as a waiter. Four slots were
+chosen from a model of the queues, in which three slots held grants on about 1% of cycles.
+
+Read bypass
+^^^^^^^^^^^
+
+The bypass gives an intake fragment F the effect of every write that its read in I3 cannot see. The
+writes are applied in this order:
+
+1. The bank word read in I3.
+2. The write-queue slot of F's pixel, including a slot written to the bank in I3.
+3. The clear-register entries at F's pixel.
+4. The set of the grant register in I3.
+5. The R3 clears in I3.
+6. The set of the grant register and the R3 clears in I4.
+
+The set of the grant register and the R3 clears in I5 apply to F's entry and not to its decision.
+If they unblock F, it becomes a waiter and is eligible in the next cycle.
 
 Release table
 ~~~~~~~~~~~~~
 
 The release table holds one 32-bit entry for each index. Index i sits in word i>>1, bits
 32(i&1)+31 to 32(i&1). The low 20 bits of an entry hold the tile slot, pixel and coverage, and the
-12 bits above are spare and written as 0. A grant writes its entry with a 32-bit write mask, so the
-partner entry is untouched. The in-flight flags are flops, so a release needs no second write.
+12 bits above are spare and written as 0. The grant register writes the entry with a 32-bit write
+mask, so the partner entry is untouched. The in-flight flags are flops, so a release needs no
+second write.
 
 Top
 ---
 
-The west strip holds two group registers, staging A (the head) and staging B. A group transfers
-when ``frag_ready`` is high and goes to A, unless A is still draining. Each slice has an intake
-queue behind A, and each cycle it takes up to two of A's remaining fragments for it, in lane order,
-as its room allows. A group with at most two fragments for each slice and room in the queues
-leaves A in one cycle. When A cannot drain in one cycle, a group accepted in that cycle goes to B
-and ``frag_ready`` is low in the following cycle until B is empty. ``frag_ready`` is a ``clk``
-register loaded with the next cycle's value, which is high when B will be empty, the core logic is
-out of reset and every slice has raised ``stat_init_done``. Nothing is ever dropped.
+Staging
+~~~~~~~
 
-The depth of the intake queues is defined by the top RTL and will be stated here.
+The west strip holds two group registers, staging A (the head) and staging B. In cycle 0 a lane
+transfers when its ``frag_valid`` bit and ``frag_ready`` are high, and the ID rule is checked at
+the port. A fragment whose ID[2:0] differs from {y[0], x[1:0]} breaks the rule. It is accepted and
+counted, but it is never stored, dispatched or woken, and it sets the sticky status bit
+``id_rule``. The other lanes are stored decoded by slice. The group goes into A when A empties in
+the same cycle, and into B otherwise. B is always empty when a group arrives, because
+``frag_ready`` is low whenever B is full.
 
-A fragment whose ID[2:0] differs from {y[0], x[1:0]} breaks the ID rule. It is not dispatched and
-never woken, and it sets the sticky status bit ``id_rule``.
+Each cycle the intake queue of every slice takes up to two of A's remaining fragments for that
+slice, in lane order, as its room allows. A group with at most two fragments for each slice and
+room in the queues leaves A in one cycle. When A empties, B moves into A. ``frag_ready`` is a
+``clk`` register loaded with the next cycle's value, which is high when B will be empty, the
+synchronized ``rst_n`` is high, the core reset has been released and every slice has raised
+``stat_init_done``. Nothing is ever dropped.
 
-Each cycle every slice takes the head of its intake queue into its dispatch register when it has a
-credit. A slice has ``WQ_DEPTH`` credits at the top. One is spent per dispatched fragment and one is
-returned by each ``gnt_valid``, so a slice is never handed more fragments than its wait queue can
-hold.
+For example, when a group holds three fragments for one slice, two leave A in cycle 1 and the third
+in cycle 2. A group that transfers in cycle 1 waits in B, and ``frag_ready`` is low in cycle 2
+only.
+
+Intake queues, dispatch and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has an intake queue of four entries behind A. Its room is four less the entries it
+holds, plus one when the slice has a credit, because the head then leaves in the same cycle. When
+the queue is empty and the slice has a credit, the first fragment goes straight into the dispatch
+register. Each cycle every slice takes at most one fragment into its dispatch register, the head
+of its queue, when it has a credit.
+
+A slice has ``WQ_DEPTH`` credits at the top, held in a counter that resets to 32. One is spent per
+dispatched fragment and one is returned by each wake of the slice, from the wake register one
+cycle after ``gnt_valid``. A slice is therefore never handed more fragments than its wait queue
+can hold. The flag that a credit is available is a register of its own, so a dispatch never waits
+on the counter. The top's credit count must equal the slice's default ``WQ_DEPTH``, because the
+slices are instantiated without a parameter override.
+
+Release and wake lanes
+~~~~~~~~~~~~~~~~~~~~~~
 
 The east strip registers the release lanes and decodes each lane's slice from ID[2:0] into eight
-valid bits for every slice (``rls_valid``). All slices share one 56-bit index bus (``rls_index``)
-that carries ID[9:3] of every lane along the spine. The east strip also holds the wake registers.
-Wake lane n is slice n's registered grant, with ``wake_id`` = {``gnt_index``, n}.
+valid bits for every slice (``rls_valid``). Only the decode sits before the register. All slices
+share one 56-bit index bus (``rls_index``) that carries ID[9:3] of every lane along the spine. In
+cycle 1, after the register, lanes of one cycle with the same ID are compared. The lowest lane goes
+on, and the higher lanes are dropped and raise the release error event.
+
+The east strip also holds the wake registers. Wake lane n is slice n's registered grant, with
+``wake_id`` = {``gnt_index``, n}.
+
+Register block
+~~~~~~~~~~~~~~
 
 The spine holds dispatch, the credit counters and the AHB register block with its synchronizers.
 The register block has an ID register, a control register, a sticky write-one-to-clear status
 register and counters of fragments accepted, fragments that waited and stalled cycles. The parity
 status bit exists from the start and reads 0 until the release-table parity ECO.
+
+A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high, and the
+address is decoded on ``ahb_haddr[11:2]``. ``ahb_hsize`` is ignored. A write uses ``ahb_hwdata``
+at the end of its data phase, so a read that directly follows sees the new value. Read data comes
+from a registered select and is 0 outside read data phases. A status event in the same ``hclk``
+cycle as a write-one-to-clear of its bit leaves the bit set.
+
+The counters live in the ``clk`` domain. ``FRAGMENTS`` counts accepted lanes, including those that
+break the ID rule, ``WAITED`` counts the slices' ``stat_waited`` pulses and ``STALLS`` counts
+cycles with any ``frag_valid`` high and ``frag_ready`` low. A counter changes 3 ``clk`` edges
+after its event.
 
 Floorplan
 ---------
@@ -224,11 +339,12 @@ Floorplan
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice outline is set from the first synthesis, so that the standard cells after scan insertion
-and the five macros fill 52% of the core in a near-square outline (aspect ratio 0.9 to 1.1). Until
-then you can use the estimate below. It assumes that about one cell in five is a scan flop
-(``SDFHx1``, 1.35 x 0.27 um) and that the other cells average 0.10 um², which gives 0.153 um² a
-cell.
+The floorplan stage sets the slice outline from the scan netlist, so that the standard cells and
+the five macros fill 52% of the core in a near-square outline (aspect ratio 0.9 to 1.1). The
+estimate below was made from the planned 23,000 cells, before the first synthesis, and the
+synthesized slice is larger (see Size). The run table gives the outline in use. The estimate
+assumes that about one cell in five is a scan flop (``SDFHx1``, 1.35 x 0.27 um) and that the other
+cells average 0.10 um², which gives 0.153 um² a cell.
 
 .. csv-table:: Slice outline estimate
    :header: Item,Count,Area (um²)
@@ -240,7 +356,7 @@ cell.
    Total,,"4,877"
    Core at 52% utilization,,"9,378 (96.8 um square)"
 
-The slice is therefore about 97 um square. Banks 0 and 1 are stacked against the west edge with
+By this estimate the slice is about 97 um square. Banks 0 and 1 are stacked against the west edge with
 their pins facing east (MY), which takes 67.2 um of the edge. Banks 2 and 3 are stacked against the
 east edge with their pins facing west (R0). The release table stands against the south edge at the
 centre with its pins facing east (MY), toward the release logic. Every macro sits flush with the
@@ -291,11 +407,18 @@ The trunk feeds each slice's clock pin, in the middle of the slice's spine-side 
 registers. The top's tree is balanced against the slice clock latency that the slice timing views
 give.
 
-``CTRL`` crosses to ``clk`` through ``rop_sync`` (two flops) as quasi-static levels. Status events
-and counters cross to ``hclk`` through a toggle request and acknowledge handshake with held data,
-so a counter read in ``hclk`` is a few cycles old. Clock gates, synchronizers and SRAMs are only
-used behind their wrappers (``rop_clock_gate``, ``rop_sync``, ``rop_sram_128x64``,
-``rop_sram_64x64``).
+``CTRL`` crosses to ``clk`` through ``rop_sync`` (two flops) as quasi-static levels, and its two
+bits may arrive a cycle apart. Status events and counters cross to ``hclk`` through a toggle
+request and acknowledge handshake with held data. The ``clk`` side loads the held data (three
+status events, the AND of the slices' ``stat_init_done`` and the three counters) and toggles its
+request whenever the request equals the synchronized acknowledge. Events that occur in the meantime
+accumulate and go with the next request. The ``hclk`` side captures the data when the synchronized
+request differs from its acknowledge, pulses the status set bits for one cycle and copies the
+request into the acknowledge. A round trip takes about 10 to 12 ns, so a counter read in ``hclk``
+is a few cycles old.
+
+Clock gates, synchronizers and SRAMs are only used behind their wrappers (``rop_clock_gate``,
+``rop_sync``, ``rop_sram_128x64``, ``rop_sram_64x64``).
 
 Resets
 ------
@@ -307,11 +430,18 @@ Core reset
 ~~~~~~~~~~
 
 ``rst_n`` is asynchronous and must stay low for at least 2 ``clk`` cycles. It is synchronized by two
-plain flops in the ``clk`` domain. The synchronized reset clears the ``frag_ready`` register first.
-The rest of the ``clk`` logic, including each slice's registered ``rst_n``, is reset one cycle
-later, so the west port refuses before the logic behind it is in reset. That reset is held until
-every slice's ``stat_init_done`` is low, and then released. Each slice then clears its scoreboard,
-and ``frag_ready`` rises again once every slice has raised ``stat_init_done``.
+plain flops in the ``clk`` domain. The first edge that sees the synchronized reset low loads 0 into
+the ``frag_ready`` register and into the core reset register, which drives the top's core logic and
+the slices' ``rst_n``. At the next edge every top register on the core reset takes its reset value,
+so the west port refuses before the logic behind it is in reset. Each slice registers its
+``rst_n`` once more inside, so its logic follows one edge later. Wakes can still appear until the
+top's registers are reset.
+
+The core reset stays asserted while the synchronized reset is low, and then until a registered
+sample of the eight ``stat_init_done`` reads all zero. Each slice then clears its scoreboard in 128
+cycles. ``frag_ready`` rises one edge after the registered ``stat_init_done`` reads all ones, about
+136 cycles after ``rst_n`` rises. The release registers are held clear while the core reset is
+asserted.
 
 A core reset cancels every fragment ID. Every fragment accepted before ``frag_ready`` falls,
 waiting or granted, is erased and never woken. The rasterizer frees all its IDs, and the shader
@@ -319,7 +449,8 @@ cluster abandons every fragment woken before the reset and sends no release for 
 arrive while the core logic is in reset are ignored. After the reset a release of an ID that is not
 in flight is flagged and dropped.
 
-A core reset alone leaves the AHB registers as they are. The counters, which live in the ``clk``
+A core reset alone leaves the AHB register block and the ``clk`` side of the status handshake as
+they are, so ``STATUS`` and ``CTRL`` keep their values. The counters, which live in the ``clk``
 domain, restart at zero.
 
 AHB reset
@@ -329,8 +460,14 @@ AHB reset
 so the ``hclk`` domain uses it directly as its synchronous reset. The first AHB transfer after
 ``hresetn`` rises is taken. ``hresetn`` alone resets the register block (control, status and
 counter snapshots) and the ``hclk`` side of the crossings. The ``clk`` side of the status and
-counter handshake returns to idle through a synchronized copy of ``hresetn``. Interlock traffic is
-not affected.
+counter handshake returns to idle through a synchronized copy of ``hresetn``. While that copy is
+low, the request is held at 0 and pending events are dropped. Interlock traffic is not affected.
+
+After ``hresetn`` rises, the ``hclk`` side takes no snapshot for 6 ``hclk`` cycles, so that it
+never takes a request left over from before the reset. This holds while the ``clk`` period is at
+most 1.33 times the ``hclk`` period, which is true at 850 and 400 MHz and in shift mode. Status
+events that occur while the synchronized copy is low are lost, and the counters and ``init_done``
+read 0 until the first snapshot after the reset arrives.
 
 Test
 ----
@@ -340,8 +477,10 @@ in the flow. There are four chains in each slice and, in the top, two ``clk`` ch
 ``hclk`` chain, 35 in all. No chain ends on a synchronizer's first stage. In the RTL every
 ``scan_out`` bit is tied low or passed from a slice's tied-low ``scan_out``.
 
-Clock gates are the kit's ICG behind ``rop_clock_gate``, with the test enable on ``scan_en``. They
-gate the wait-queue entries, the dependency rows, the counters and the staging registers.
+Clock gates are the kit's ICG behind ``rop_clock_gate``, with the test enable on ``scan_en``. Each
+wait-queue entry has one gate for its fixed fields and one for its state (dependency count, B and
+the own-index flag). Each write-queue slot, each counter and each of staging A and B has its own
+gate.
 
 LVT is the first Vt and gives the flops and clock buffers. SLVT stays at most 35% of the cells.
 
@@ -369,24 +508,40 @@ IR analysis uses 2.0 mW for each ``fakeregfile_128x64`` and 1.0 mW for each
 Size
 ----
 
-The figures below are estimates, to be corrected from the first synthesis, which also sets
-``WQ_DEPTH`` between 32 and 48. Nothing is padded and no function is cut to meet them.
+The first synthesis mapped the slice, with the planned 40 wait-queue entries, to about 33,300
+cells, against the 23,000 of the plan. ``WQ_DEPTH`` was therefore set to 32, the value in the
+allowed range of 32 to 48 that is nearest the plan. The top came to about 12,500 cells of its own,
+against 13,000. Nothing was padded and no function was cut.
 
-.. csv-table::
-   :header: Unit,Cells (estimate)
-   :widths: 70 30
+.. csv-table:: Cells, plan against first synthesis
+   :header: Unit,Plan (estimate),First synthesis
+   :widths: 50 20 30
 
-   "Wait queue at 40 entries, with two release clears a cycle","15,000"
-   "Scoreboard pipeline, write queues and bypass","3,000"
-   "Release queue, release pipeline and in-flight flags","2,500"
-   "Intake, grant, initialization and test","2,500"
-   Slice,"23,000"
-   "Top staging, intake queues and dispatch","7,000"
-   "Top edge registers, AHB block, synchronizers, counters and test","6,000"
-   Top,"13,000"
+   "Wait queue at 40 entries, with two release clears a cycle","15,000","15,100"
+   "Release queue, release pipeline and in-flight flags","2,500","10,100"
+   "Scoreboard pipeline, write queues and bypass","3,000","7,300"
+   "Intake, grant, initialization and test","2,500","800 (intake 500, grant 300, initialization in the scoreboard)"
+   Slice at ``WQ_DEPTH`` 40,"23,000","33,300"
+   **Slice at WQ_DEPTH 32 (the flow's count)**,"23,000",**see runs/**
+   "Top staging, intake queues and dispatch","7,000","12,200 (queues 8 x 1,200, dispatch 8 x 134, staging 1,535)"
+   "Top edge registers, AHB block, synchronizers and counters","6,000","2,000"
+   Top,"13,000","12,500"
 
-The second group register (staging B) adds about 270 flops and their input multiplexers to the top
-staging figure, which was estimated for one group register.
+The totals are mapped counts of the whole module. The unit figures come from synthesizing each
+module alone and are estimates, so they need not add up to the totals. For the top they add up to
+about 14,200.
+
+The release queue explains most of the excess. Each cycle it tests eight release lanes against the
+128 in-flight flags and the 128 pending bits, and its word FIFO takes up to eight writes a cycle.
+Those eight-lane lookups and the eight-write-port FIFO cost about four times the planned figure.
+The scoreboard, with its four write queues and the read bypass, accounts for most of the rest.
+The wait queue is close to its estimate and remains the largest unit. Most of it is the compare
+network, in which every entry compares its tile slot, pixel and coverage with the intake fragment,
+the grant broadcast and two release clears every cycle. That network scales with the depth, which
+is why ``WQ_DEPTH`` is the setting that brings the slice closest to the plan.
+
+The depth sets the stall rate under overlapping coverage and not the peak throughput. In the
+testbench's ``overlap`` run the stall rate is 0.563 at 32 entries, against 0.537 at 40.
 
 Timing budgets
 --------------
@@ -413,7 +568,7 @@ Inside the slice four loops set the clock:
 
 - Scoreboard read data through the bypass to the grant register, beside four macros.
 - Release-table data (two entries) to the wait-queue masks and the fragments in I3 to I5.
-- Eligibility and the oldest-eligible select, closing on the grant broadcast to 40 entries.
+- Eligibility and the oldest-eligible select, closing on the grant broadcast to the 32 entries.
 - The eight-way release set and the oldest-first select.
 
 Per-slice port budgets
