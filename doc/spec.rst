@@ -629,4 +629,53 @@ The top-level testbench is self-checking and has the following runs.
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The results of the two models, and what they leave out, will be stated here.
+Two Murphi models check the ordering protocol. You run them with ``make model`` (the Debian
+package rumur). They are not part of CI, and each check must finish within five minutes or it fails.
+
+The message model holds the messages intake, grant, release, wake, ID reuse and repeated release
+between the rasterizer, one slice and the shader cluster, at four indices in two release-table words,
+one pixel and two samples. A message that a state does not expect is an error. A second size runs
+three indices on two pixels. The pipeline model steps the slice cycle by cycle, with the intake stages
+I3 to I5, the release stages R2 and R3, the wait queue, one scoreboard word with its write queue and
+read bypass, and the release table with two entries a word, at three indices, two wait-queue entries,
+two release lanes, one pixel and two samples. A second size uses three samples with single-sample
+coverage, which is the smallest size at which the R2 hazard can be reached.
+
+Both models check that no sample is held by two granted fragments, that no fragment is granted while an
+older overlapping fragment is live, that a release reads the data of the fragment it releases, and
+that the slice cannot deadlock. The message model checks liveness directly. The pipeline model instead
+runs, from every reachable state, a continuation with no intake in which every woken fragment is
+released at once, and the slice must be empty within 24 cycles.
+
+.. csv-table:: Model checks (``make model``)
+   :header: Check,Size,States,Result
+
+   messages,"4 indices, 1 pixel, 2 samples","130,456",no error
+   messages with two pixels,"3 indices, 2 pixels","337,544",no error
+   messages without the own-index test,as above,"2,982",release-table entry overwritten (R2)
+   pipeline,"3 indices, 2 entries, 2 lanes","916,153",no error
+   pipeline with three samples,"3 samples, 1 lane, 1 entry","786,861",no error
+   pipeline without grant updates of I3 to I5,as pipeline,43,slice does not drain (R1)
+   pipeline without the release update of the decision,as pipeline,"2,123",slice does not drain (R1)
+   pipeline without the own-index test,as three samples,"11,738",release-table entry overwritten (R2)
+   pipeline without the mask of granted entries,as pipeline,57,grant of a fragment that is not waiting (R12)
+
+Each counterexample is a directed case in ``tests/cases``, which the bench run ``cases`` replays.
+The models also showed the following, which this specification takes up.
+
+- The mask of the entry granted in the previous cycle is not needed once the select sees the entry
+  valid flags, and the plan's mask of two cycles costs a fragment that takes a just-freed entry one
+  cycle, against the bound of one cycle for each older eligible waiter. The slice therefore masks
+  only the grant register.
+- The R2 hazard needs the old release-table word to wait at least four cycles after its release is
+  accepted, with three disjoint sample sets live at once.
+- The own-index clause for a release that is selected but not yet applied is not needed when the
+  release-table write happens in the grant cycle and its read is registered. The slice keeps it, since
+  it clears the pending bit only when R3 applies the clears.
+
+The models leave out the top, reset and initialization, parity, timing of the write-queue drain (a
+free input), more than one scoreboard word, repeated releases after the first cycle in the pipeline
+model (the message model covers them), and the latency bounds. They model the plan's dependency row,
+entries taken at the decision and pending bits cleared at the select, while the slice keeps a
+dependency count, takes its entry in I3 and clears pending bits in R3. Those differences are rows A1,
+A3 and A5 of the design review, and the bench covers them.
