@@ -1,0 +1,130 @@
+# Physical flow of the interlock
+THREADS ?= 8
+OPENROAD ?= openroad
+YOSYS ?= yosys
+TIMER = /usr/bin/time -f "%e s, %M KB"
+
+RTL_FILES := $(filter-out rtl/rop_clock_gate.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_TCL := flow/platform.tcl flow/setup.tcl
+
+# Slice settings
+rop_slice_SHORT := slice
+rop_slice_SDC := constraints/rop_slice.sdc
+rop_slice_SHIFT_SDC := constraints/rop_slice_shift.sdc
+rop_slice_BLACKBOXES :=
+rop_slice_SCAN_CHAINS := clk {0 1 2 3}
+rop_slice_BLOCK_LIBS :=
+rop_slice_BLOCK_LEFS :=
+rop_slice_VIEWS :=
+
+# Top settings
+rop_top_SHORT := top
+rop_top_SDC := constraints/rop_top.sdc
+rop_top_SHIFT_SDC := constraints/rop_top_shift.sdc
+rop_top_BLACKBOXES := rop_slice
+rop_top_SCAN_CHAINS := clk {32 33} hclk {34}
+rop_top_BLOCK_LIBS := build/rop_slice/views/rop_slice_%corner%.lib
+rop_top_BLOCK_LEFS := build/rop_slice/views/rop_slice.lef
+rop_top_VIEWS := build/rop_slice/views/rop_slice.lef build/rop_slice/views/rop_slice_ss.lib build/rop_slice/views/rop_slice_ff.lib
+
+# Session environment of a level
+level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC=$($(1)_SDC) SHIFT_SDC=$($(1)_SHIFT_SDC) \
+    SCAN_CHAINS="$($(1)_SCAN_CHAINS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" BLOCK_LEFS="$($(1)_BLOCK_LEFS)"
+
+# Run one OpenROAD stage: level, script, log name, more environment
+run_openroad = mkdir -p build/$(1)/logs && $(4) $(call level_env,$(1)) $(TIMER) -o build/$(1)/logs/$(3).time \
+    $(OPENROAD) -threads $(THREADS) -exit -no_init -log build/$(1)/logs/$(3).log flow/$(2).tcl > /dev/null \
+    || (tail -20 build/$(1)/logs/$(3).log; exit 1)
+
+define level_rules
+build/$(1)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/rop_clock_gate.v flow/platform.tcl
+	mkdir -p build/$(1)/logs
+	DESIGN=$(1) OUT_DIR=build/$(1) CLOCK_PERIOD_PS=1176 BLACKBOXES="$($(1)_BLACKBOXES)" RTL_FILES="$(RTL_FILES)" \
+	    $(TIMER) -o build/$(1)/logs/1_synth.time $(YOSYS) -q -l build/$(1)/logs/1_synth.log -c flow/synth.tcl \
+	    || (tail -20 build/$(1)/logs/1_synth.log; exit 1)
+
+build/$(1)/1_scan.odb: build/$(1)/1_synth.v flow/scan.tcl $(FLOW_TCL) $($(1)_VIEWS)
+	$$(call run_openroad,$(1),scan,1_scan)
+
+build/$(1)/2_1_floorplan.odb: build/$(1)/1_scan.odb flow/$($(1)_SHORT)_floorplan.tcl $($(1)_SDC)
+	$$(call run_openroad,$(1),$($(1)_SHORT)_floorplan,2_1_floorplan)
+
+build/$(1)/2_2_macros.odb: build/$(1)/2_1_floorplan.odb flow/$($(1)_SHORT)_macros.tcl
+	$$(call run_openroad,$(1),$($(1)_SHORT)_macros,2_2_macros)
+
+build/$(1)/2_3_pins.odb: build/$(1)/2_2_macros.odb flow/$($(1)_SHORT)_pins.tcl
+	$$(call run_openroad,$(1),$($(1)_SHORT)_pins,2_3_pins)
+
+build/$(1)/2_4_tapcell.odb: build/$(1)/2_3_pins.odb flow/tapcell.tcl
+	$$(call run_openroad,$(1),tapcell,2_4_tapcell)
+
+build/$(1)/2_floorplan.odb: build/$(1)/2_4_tapcell.odb flow/$($(1)_SHORT)_pdn.tcl
+	$$(call run_openroad,$(1),$($(1)_SHORT)_pdn,2_5_pdn)
+
+build/$(1)/3_1_place_gp.odb: build/$(1)/2_floorplan.odb flow/global_place.tcl
+	$$(call run_openroad,$(1),global_place,3_1_place_gp)
+
+build/$(1)/3_2_place_resized.odb: build/$(1)/3_1_place_gp.odb flow/repair.tcl
+	$$(call run_openroad,$(1),repair,3_2_place_resized)
+
+build/$(1)/3_place.odb: build/$(1)/3_2_place_resized.odb flow/detail_place.tcl
+	$$(call run_openroad,$(1),detail_place,3_place)
+
+$($(1)_SHORT)-synth: build/$(1)/1_synth.v
+$($(1)_SHORT)-scan: build/$(1)/1_scan.odb
+$($(1)_SHORT)-floorplan: build/$(1)/2_1_floorplan.odb
+$($(1)_SHORT)-macros: build/$(1)/2_2_macros.odb
+$($(1)_SHORT)-pins: build/$(1)/2_3_pins.odb
+$($(1)_SHORT)-tapcell: build/$(1)/2_4_tapcell.odb
+$($(1)_SHORT)-pdn: build/$(1)/2_floorplan.odb
+$($(1)_SHORT)-gpl: build/$(1)/3_1_place_gp.odb
+$($(1)_SHORT)-repair: build/$(1)/3_2_place_resized.odb
+$($(1)_SHORT)-place: build/$(1)/3_place.odb
+.PHONY: $($(1)_SHORT)-synth $($(1)_SHORT)-scan $($(1)_SHORT)-floorplan $($(1)_SHORT)-macros $($(1)_SHORT)-pins \
+    $($(1)_SHORT)-tapcell $($(1)_SHORT)-pdn $($(1)_SHORT)-gpl $($(1)_SHORT)-repair $($(1)_SHORT)-place
+endef
+
+$(eval $(call level_rules,rop_slice))
+$(eval $(call level_rules,rop_top))
+
+# Slice abstract and timing views for the top, one session a corner
+VIEW_STAGE ?= 3_place
+build/rop_slice/views/rop_slice.lef: build/rop_slice/$(VIEW_STAGE).odb flow/abstract.tcl
+	$(call run_openroad,rop_slice,abstract,4_abstract_lef,VIEW_STAGE=$(VIEW_STAGE))
+
+build/rop_slice/views/rop_slice_%.lib: build/rop_slice/$(VIEW_STAGE).odb flow/abstract.tcl
+	$(call run_openroad,rop_slice,abstract,4_abstract_$*,VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$* CORNERS=$*)
+
+slice-abstract: $(rop_top_VIEWS) build/rop_slice/views/rop_slice_tt.lib
+
+# Pictures of the placed slice and the top floorplan
+build/rop_slice/3_place.png: build/rop_slice/3_place.odb flow/snapshot.py
+	klayout -b -r flow/snapshot.py -rd design=build/rop_slice/3_place.def -rd blocks= -rd straps=M5 \
+	    -rd image=$@ -rd width=600 -rd height=600
+
+build/rop_top/2_floorplan.png: build/rop_top/2_floorplan.odb flow/snapshot.py
+	klayout -b -r flow/snapshot.py -rd design=build/rop_top/2_floorplan.def -rd blocks=build/rop_slice/views/rop_slice.lef \
+	    -rd straps=none -rd image=$@ -rd width=900 -rd height=460
+
+build/rop_top/3_place.png: build/rop_top/3_place.odb flow/snapshot.py
+	klayout -b -r flow/snapshot.py -rd design=build/rop_top/3_place.def -rd blocks=build/rop_slice/views/rop_slice.lef \
+	    -rd straps=none -rd image=$@ -rd width=900 -rd height=460
+
+pictures: build/rop_slice/3_place.png build/rop_top/2_floorplan.png build/rop_top/3_place.png
+
+# Floorplan and scan targets of the placed slice
+check-floorplan: build/rop_slice/3_place.odb scripts/check_floorplan.tcl
+	CHECK_DB=build/rop_slice/3_place.odb SCAN_CHAINS="$(rop_slice_SCAN_CHAINS)" \
+	    $(OPENROAD) -threads 1 -exit -no_init -log build/rop_slice/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# CI: the slice through global placement, failing on unconstrained endpoints, unmatched constraints, illegal
+# macros and unconnected supplies, then the floorplan and scan check on its legalized placement
+ci-slice: build/rop_slice/3_1_place_gp.odb flow/ci_checks.tcl
+	CHECK_MODE=func $(call level_env,rop_slice) \
+	    $(OPENROAD) -threads $(THREADS) -exit -no_init -log build/rop_slice/logs/ci_func.log flow/ci_checks.tcl
+	CHECK_MODE=shift $(call level_env,rop_slice) \
+	    $(OPENROAD) -threads $(THREADS) -exit -no_init -log build/rop_slice/logs/ci_shift.log flow/ci_checks.tcl
+	CHECK_DB=build/rop_slice/3_1_place_legal.odb SCAN_CHAINS="$(rop_slice_SCAN_CHAINS)" \
+	    $(OPENROAD) -threads 1 -exit -no_init -log build/rop_slice/logs/ci_floorplan.log scripts/check_floorplan.tcl
+
+.PHONY: slice-abstract ci-slice pictures check-floorplan
