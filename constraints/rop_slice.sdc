@@ -20,17 +20,26 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Share of the cycle spent outside the slice, from the top floorplan. The release bus and the grants cross the spine
-# between the east strip and the farthest slice, so they leave the slice the smaller share.
+# Share of the cycle spent outside the slice, from the top placement. The release bus and the grants cross the
+# spine between the east strip and the farthest slice. The registered core reset and the scan inputs also cross
+# the die, and inside the slice each of them only reaches a flop.
 set release_outside 0.70
 set grant_outside 0.70
+set reset_outside 0.70
+set scan_in_outside 0.80
 set other_outside 0.60
 set period 1176
-
-# Intake, reset and test inputs
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max [expr {$other_outside * $period}] [get_ports {in_* rst_n scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {in_* rst_n scan_en scan_in*}]
+
+# Intake and scan enable
+set_input_delay {*}$outside -max [expr {$other_outside * $period}] [get_ports {in_* scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {in_* scan_en}]
+
+# Core reset and scan inputs
+set_input_delay {*}$outside -max [expr {$reset_outside * $period}] [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max [expr {$scan_in_outside * $period}] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 
 # Release bus
 set_input_delay {*}$outside -max [expr {$release_outside * $period}] [get_ports rls_*]

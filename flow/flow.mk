@@ -7,6 +7,17 @@ TIMER = /usr/bin/time -f "%e s, %M KB"
 RTL_FILES := $(filter-out rtl/rop_clock_gate.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_TCL := flow/platform.tcl flow/setup.tcl
 
+# Stamps that change only with a source's content, so that a fresh checkout reuses the stages already built
+STAMPS := build/stamps
+src = $(patsubst %,$(STAMPS)/%.sha1,$(1))
+
+$(STAMPS)/%.sha1: % FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha1sum < $<); [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo "$$sum" > $@
+
+FORCE:
+.PHONY: FORCE
+
 # Slice settings
 rop_slice_SHORT := slice
 rop_slice_SDC := constraints/rop_slice.sdc
@@ -37,37 +48,37 @@ run_openroad = mkdir -p build/$(1)/logs && $(4) $(call level_env,$(1)) $(TIMER) 
     || (tail -20 build/$(1)/logs/$(3).log; exit 1)
 
 define level_rules
-build/$(1)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/rop_clock_gate.v flow/platform.tcl
+build/$(1)/1_synth.v: $(call src,$(RTL_FILES) flow/synth.tcl flow/abc.script flow/rop_clock_gate.v flow/platform.tcl)
 	mkdir -p build/$(1)/logs
 	DESIGN=$(1) OUT_DIR=build/$(1) CLOCK_PERIOD_PS=1176 BLACKBOXES="$($(1)_BLACKBOXES)" RTL_FILES="$(RTL_FILES)" \
 	    $(TIMER) -o build/$(1)/logs/1_synth.time $(YOSYS) -q -l build/$(1)/logs/1_synth.log -c flow/synth.tcl \
 	    || (tail -20 build/$(1)/logs/1_synth.log; exit 1)
 
-build/$(1)/1_scan.odb: build/$(1)/1_synth.v flow/scan.tcl $(FLOW_TCL) $($(1)_VIEWS)
+build/$(1)/1_scan.odb: build/$(1)/1_synth.v $($(1)_VIEWS) $(call src,flow/scan.tcl $(FLOW_TCL))
 	$$(call run_openroad,$(1),scan,1_scan)
 
-build/$(1)/2_1_floorplan.odb: build/$(1)/1_scan.odb flow/$($(1)_SHORT)_floorplan.tcl $($(1)_SDC)
+build/$(1)/2_1_floorplan.odb: build/$(1)/1_scan.odb $(call src,flow/$($(1)_SHORT)_floorplan.tcl $($(1)_SDC))
 	$$(call run_openroad,$(1),$($(1)_SHORT)_floorplan,2_1_floorplan)
 
-build/$(1)/2_2_macros.odb: build/$(1)/2_1_floorplan.odb flow/$($(1)_SHORT)_macros.tcl
+build/$(1)/2_2_macros.odb: build/$(1)/2_1_floorplan.odb $(call src,flow/$($(1)_SHORT)_macros.tcl)
 	$$(call run_openroad,$(1),$($(1)_SHORT)_macros,2_2_macros)
 
-build/$(1)/2_3_pins.odb: build/$(1)/2_2_macros.odb flow/$($(1)_SHORT)_pins.tcl
+build/$(1)/2_3_pins.odb: build/$(1)/2_2_macros.odb $(call src,flow/$($(1)_SHORT)_pins.tcl)
 	$$(call run_openroad,$(1),$($(1)_SHORT)_pins,2_3_pins)
 
-build/$(1)/2_4_tapcell.odb: build/$(1)/2_3_pins.odb flow/tapcell.tcl
+build/$(1)/2_4_tapcell.odb: build/$(1)/2_3_pins.odb $(call src,flow/tapcell.tcl)
 	$$(call run_openroad,$(1),tapcell,2_4_tapcell)
 
-build/$(1)/2_floorplan.odb: build/$(1)/2_4_tapcell.odb flow/$($(1)_SHORT)_pdn.tcl
+build/$(1)/2_floorplan.odb: build/$(1)/2_4_tapcell.odb $(call src,flow/$($(1)_SHORT)_pdn.tcl)
 	$$(call run_openroad,$(1),$($(1)_SHORT)_pdn,2_5_pdn)
 
-build/$(1)/3_1_place_gp.odb: build/$(1)/2_floorplan.odb flow/global_place.tcl
+build/$(1)/3_1_place_gp.odb: build/$(1)/2_floorplan.odb $(call src,flow/global_place.tcl)
 	$$(call run_openroad,$(1),global_place,3_1_place_gp)
 
-build/$(1)/3_2_place_resized.odb: build/$(1)/3_1_place_gp.odb flow/repair.tcl
+build/$(1)/3_2_place_resized.odb: build/$(1)/3_1_place_gp.odb $(call src,flow/repair.tcl)
 	$$(call run_openroad,$(1),repair,3_2_place_resized)
 
-build/$(1)/3_place.odb: build/$(1)/3_2_place_resized.odb flow/detail_place.tcl
+build/$(1)/3_place.odb: build/$(1)/3_2_place_resized.odb $(call src,flow/detail_place.tcl)
 	$$(call run_openroad,$(1),detail_place,3_place)
 
 $($(1)_SHORT)-synth: build/$(1)/1_synth.v
@@ -89,37 +100,37 @@ $(eval $(call level_rules,rop_top))
 
 # Slice abstract and timing views for the top, one session a corner
 VIEW_STAGE ?= 3_place
-build/rop_slice/views/rop_slice.lef: build/rop_slice/$(VIEW_STAGE).odb flow/abstract.tcl
+build/rop_slice/views/rop_slice.lef: build/rop_slice/$(VIEW_STAGE).odb $(call src,flow/abstract.tcl)
 	$(call run_openroad,rop_slice,abstract,4_abstract_lef,VIEW_STAGE=$(VIEW_STAGE))
 
-build/rop_slice/views/rop_slice_%.lib: build/rop_slice/$(VIEW_STAGE).odb flow/abstract.tcl
+build/rop_slice/views/rop_slice_%.lib: build/rop_slice/$(VIEW_STAGE).odb $(call src,flow/abstract.tcl)
 	$(call run_openroad,rop_slice,abstract,4_abstract_$*,VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$* CORNERS=$*)
 
 slice-abstract: $(rop_top_VIEWS) build/rop_slice/views/rop_slice_tt.lib
 
 # Pictures of the placed slice and the top floorplan
-build/rop_slice/3_place.png: build/rop_slice/3_place.odb flow/snapshot.py
+build/rop_slice/3_place.png: build/rop_slice/3_place.odb $(call src,flow/snapshot.py)
 	klayout -b -r flow/snapshot.py -rd design=build/rop_slice/3_place.def -rd blocks= -rd straps=M5 \
 	    -rd image=$@ -rd width=600 -rd height=600
 
-build/rop_top/2_floorplan.png: build/rop_top/2_floorplan.odb flow/snapshot.py
+build/rop_top/2_floorplan.png: build/rop_top/2_floorplan.odb $(call src,flow/snapshot.py)
 	klayout -b -r flow/snapshot.py -rd design=build/rop_top/2_floorplan.def -rd blocks=build/rop_slice/views/rop_slice.lef \
 	    -rd straps=none -rd image=$@ -rd width=900 -rd height=460
 
-build/rop_top/3_place.png: build/rop_top/3_place.odb flow/snapshot.py
+build/rop_top/3_place.png: build/rop_top/3_place.odb $(call src,flow/snapshot.py)
 	klayout -b -r flow/snapshot.py -rd design=build/rop_top/3_place.def -rd blocks=build/rop_slice/views/rop_slice.lef \
 	    -rd straps=none -rd image=$@ -rd width=900 -rd height=460
 
 pictures: build/rop_slice/3_place.png build/rop_top/2_floorplan.png build/rop_top/3_place.png
 
 # Floorplan and scan targets of the placed slice
-check-floorplan: build/rop_slice/3_place.odb scripts/check_floorplan.tcl
+check-floorplan: build/rop_slice/3_place.odb $(call src,scripts/check_floorplan.tcl)
 	CHECK_DB=build/rop_slice/3_place.odb SCAN_CHAINS="$(rop_slice_SCAN_CHAINS)" \
 	    $(OPENROAD) -threads 1 -exit -no_init -log build/rop_slice/logs/check_floorplan.log scripts/check_floorplan.tcl
 
 # CI: the slice through global placement, failing on unconstrained endpoints, unmatched constraints, illegal
 # macros and unconnected supplies, then the floorplan and scan check on its legalized placement
-ci-slice: build/rop_slice/3_1_place_gp.odb flow/ci_checks.tcl
+ci-slice: build/rop_slice/3_1_place_gp.odb $(call src,flow/ci_checks.tcl)
 	CHECK_MODE=func $(call level_env,rop_slice) \
 	    $(OPENROAD) -threads $(THREADS) -exit -no_init -log build/rop_slice/logs/ci_func.log flow/ci_checks.tcl
 	CHECK_MODE=shift $(call level_env,rop_slice) \
