@@ -28,3 +28,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the four chains stitched by placement in the flow"
+
+# Port budgets of the slice, derived from the top placement (see the specification, Per-slice port budgets)
+[[timing.port]]
+name = ["rls_*"]
+modes = ["func"]
+input_ns = [0.0, 0.8232]
+
+[[timing.port]]
+name = ["gnt_*"]
+modes = ["func"]
+output_ns = [0.0, 0.8232]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.8232]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.9408]
+
+[[timing.port]]
+name = ["in_*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.7056]
+
+[[timing.port]]
+name = ["err_*", "stat_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.7056]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -34,3 +34,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the top's clk and hclk chains stitched by placement in the flow"
+
+# Ports outside the specification's edge budgets
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.2352]
+
+[[timing.port]]
+name = ["scan_in[34]"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["scan_out[34]"]
+modes = ["func"]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.588]
