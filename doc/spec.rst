@@ -342,7 +342,9 @@ Slice outline
 The floorplan stage sets the slice outline from the scan netlist, so that the standard cells and
 the five macros fill 52% of the core in a near-square outline (aspect ratio 0.9 to 1.1). The
 estimate below was made from the planned 23,000 cells, before the first synthesis, and the
-synthesized slice is larger (see Size). The run table gives the outline in use. The estimate
+synthesized slice is larger (see Size). At ``WQ_DEPTH`` 32 the scan netlist holds 3,992 um² of
+standard cells, which with the macros sets a core of 101.47 x 101.52 um and a die of
+105.79 x 105.84 um. The estimate
 assumes that about one cell in five is a scan flop (``SDFHx1``, 1.35 x 0.27 um) and that the other
 cells average 0.10 um², which gives 0.153 um² a cell.
 
@@ -382,6 +384,9 @@ edges hold the edge registers.
 
    Width 455 um,"West strip 15.5, four slices of 97, three channels of 12, east strip 15.5"
    Height 225 um,Two slices of 97 and a 31 um spine
+
+With the synthesized slice of 105.79 x 105.84 um the die is 490.32 x 248.40 um. The west strip is
+21.6 um, the channels 10.85 um, the spine 30.24 um and the east strip about 13 um.
 
 At most about 510 nets cross the spine at its busiest point (224 intake, 120 release, 96 grant and
 status wires, 64 scan wires and 8 resets). A 31 um spine offers about 2,000 horizontal tracks on M2,
@@ -522,10 +527,10 @@ against 13,000. Nothing was padded and no function was cut.
    "Scoreboard pipeline, write queues and bypass","3,000","7,300"
    "Intake, grant, initialization and test","2,500","800 (intake 500, grant 300, initialization in the scoreboard)"
    Slice at ``WQ_DEPTH`` 40,"23,000","33,300"
-   **Slice at WQ_DEPTH 32 (the flow's count)**,"23,000",**see runs/**
+   "Slice at ``WQ_DEPTH`` 32, the flow's synthesis","23,000","29,416"
    "Top staging, intake queues and dispatch","7,000","12,200 (queues 8 x 1,200, dispatch 8 x 134, staging 1,535)"
    "Top edge registers, AHB block, synchronizers and counters","6,000","2,000"
-   Top,"13,000","12,500"
+   Top,"13,000","12,500 (16,215 in the flow's synthesis)"
 
 The totals are mapped counts of the whole module. The unit figures come from synthesizing each
 module alone and are estimates, so they need not add up to the totals. For the top they add up to
@@ -575,21 +580,26 @@ Per-slice port budgets
 ----------------------
 
 The slice is hardened alone, so its ports need budgets that split each slice-to-top path between
-the levels. The budgets are derived from the top's placement, from the wire length between each
-slice pin and its register in the top. They start at the figures below, in which the outside share
-belongs to the top.
+the levels. They started at 70% of the cycle outside for ``rls_`` and ``gnt_`` and 60% for the rest,
+and were then set from the top placement, where the arrival at each slice pin was measured against
+its budget. The outside share belongs to the top.
 
 .. csv-table::
-   :header: Slice ports,Outside share,"Outside (of 1,176 ps)","Inside, after 35 ps"
-   :widths: 30 20 25 25
+   :header: Slice ports,Outside share,"Outside (of 1,176 ps)","Inside, after 35 ps",Arrival in the top placement
+   :widths: 22 14 18 18 28
 
-   "``rls_``, ``gnt_``",70%,823 ps,318 ps
-   "``in_``, ``err_``, ``stat_``, ``rst_n``",60%,706 ps,435 ps
+   "``rls_``, ``gnt_``",70%,823 ps,318 ps,"``rls_index`` 696 ps, ``rls_valid`` 780 ps"
+   ``rst_n``,70%,823 ps,318 ps,
+   ``scan_in``,80%,941 ps,200 ps,905 ps
+   "``in_``, ``scan_en``",60%,706 ps,435 ps,"``in_`` 382 ps, ``scan_en`` 672 ps"
+   "``err_``, ``stat_``, ``scan_out``",60%,706 ps,435 ps,
 
 The release and grant ports get the larger outside share because their registers in the top sit in
-the east strip, up to about 380 um from the farthest slice's pins, while the top can place each
-slice's dispatch register near its slice. The slice registers these ports at its edge, so its inside
-share covers little more than a pin buffer and a flop.
+the east strip, up to about 380 um from the farthest slice's pins, while the top places each slice's
+dispatch register near its slice. The slice registers these ports at its edge, so its inside share
+covers little more than a pin buffer and a flop. The reset and scan inputs come from registers or
+ports at the south edge, so they too get more time outside. ``scan_en`` has the least margin, 34 ps
+in the top.
 
 Release-table parity ECO
 ------------------------
