@@ -70,3 +70,8 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[allow]]
+what = "constant_output"
+names = ["err_parity"]
+reason = "reserved for the release-table parity check of the ECO and tied low until then"
