@@ -24,7 +24,21 @@ module fakeregfile_64x64 (
     logic        flip;
     logic [63:0] flip_mask;
 
-    assign flip = rop_tb_pkg::sram_flip_armed && rop_tb_pkg::sram_flip_scope == $sformatf("%m");
+    // Compare scopes without the "u_" prefixes, since a flattened netlist adds one to each instance name
+    function automatic string plain_scope(string scope);
+        string plain;
+        plain = "";
+        for (int i = 0; i < scope.len(); i++) begin
+            if (i + 1 < scope.len() && scope[i] == "u" && scope[i + 1] == "_") begin
+                i++;
+            end else begin
+                plain = {plain, scope.substr(i, i)};
+            end
+        end
+        return plain;
+    endfunction
+
+    assign flip = rop_tb_pkg::sram_flip_armed && plain_scope(rop_tb_pkg::sram_flip_scope) == plain_scope($sformatf("%m"));
     assign flip_mask = 64'd1 << rop_tb_pkg::sram_flip_bit;
 
     // Write under mask, with the flip folded into a write of the same word
