@@ -139,3 +139,22 @@ ci-slice: build/rop_slice/3_1_place_gp.odb $(call src,flow/ci_checks.tcl)
 	    $(OPENROAD) -threads 1 -exit -no_init -log build/rop_slice/logs/ci_floorplan.log scripts/check_floorplan.tcl
 
 .PHONY: slice-abstract ci-slice pictures check-floorplan
+
+# Slice clock tree, routing and final layout
+build/rop_slice/4_cts.odb: build/rop_slice/3_place.odb $(call src,flow/cts.tcl)
+	$(call run_openroad,rop_slice,cts,4_cts)
+
+build/rop_slice/5_1_grt.odb: build/rop_slice/4_cts.odb $(call src,flow/global_route.tcl)
+	$(call run_openroad,rop_slice,global_route,5_1_grt)
+
+build/rop_slice/5_route.odb: build/rop_slice/5_1_grt.odb $(call src,flow/detail_route.tcl)
+	$(call run_openroad,rop_slice,detail_route,5_route)
+
+build/rop_slice/6_final.odb build/rop_slice/6_final.gds &: build/rop_slice/5_route.odb $(call src,flow/finish.tcl)
+	$(call run_openroad,rop_slice,finish,6_final)
+
+slice-cts: build/rop_slice/4_cts.odb
+slice-grt: build/rop_slice/5_1_grt.odb
+slice-route: build/rop_slice/5_route.odb
+slice-final: build/rop_slice/6_final.odb build/rop_slice/6_final.gds
+.PHONY: slice-cts slice-grt slice-route slice-final

@@ -35,3 +35,36 @@ release input register through the in-flight lookup into the eligibility registe
 run 8 as a candidate for an RTL fix, and the slew misses sit on the same high-fanout lane nets.
 Figures: 29,411 cells at synthesis, die 11,196 um², core 10,301 um², 4,583 um² of standard cells,
 235,160 um of signal wire. Power and IR rest on the estimated SRAM powers.
+
+Post-route repair
+-----------------
+
+``flow/finish.tcl`` then gained a repair round on the extracted layout: it reads the routed SPEF,
+repairs slew, setup and hold, rips up the 576 nets on changed or moved cells and routes them again
+before fill. The scan stitching had left the tie-low net named ``scan_out[0]``, which a written
+netlist joins to that port, so the finish step renames it (the fix belongs in the stitching). The
+sign-off run on that layout passed 26 checks and failed only these:
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS: -0.015196 ns (at least 0), u_release_queue.lane_index[50]$_DFF_P_/QN to u_wait_queue.valid[24]$_SDFFE_PN0P_/D; 25 of 10976 endpoints miss, by 0.1643 ns in all
+   ERROR record       runs/signoff.csv has no row for rop_slice
+
+.. csv-table:: Slice from placement to the final layout
+   :header: Step,Setup WNS (ps),Setup TNS (ps),Hold at SS (ps),Hold at FF (ps)
+
+   "Placement, ideal clock",-8.5,-46,,-1.0
+   "Clock tree, after repair",+0.3,0,+46.0,+21.7
+   "Global route, before repair",-52.7,"-10,799",+47.2,+12.8
+   "Global route, after repair",-15.4,-38,+42.7,+20.0
+   "Detailed route, extracted",-36.8,-563,+42.0,+15.5
+   "Final, after post-route repair",-15.2,-164,+37.0,+15.6
+
+Routing gave no overflow (M2 50%, M3 47%, M4 37%, M5 17%) and the router ended with no violation.
+The sign-off DRC found nothing outside the rules that stock blocks break (36 of 121 windows). The clock
+tree has 494 buffers, a mean insertion delay of 233 ps at SS and 136 ps at FF, 26.7 ps of register
+skew at SS, and a clock slew of 47 ps against 60 ps. Hold repair added 1,546 buffers, mostly on scan
+inputs and SRAM inputs, and utilization rose from 53.8% to 58.1%. Static IR drop is 0.89% against the
+slice's 1.0%, and power 42.3 mW, both estimates that rest on the SRAM powers of the specification.
+The setup paths run from the release-lane registers, which sit on a clock branch 37 ps later than the
+wait-queue registers, so an RTL change to the in-flight lookup or a skew fix comes next.

@@ -1,0 +1,175 @@
+# Clock tree and timing repair
+source [file dirname [info script]]/setup.tcl
+open_stage $build_dir/3_place.odb
+
+# Estimate clock wires on M5, where the tree is routed, rather than by the kit's mean clock wire
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the SRAM clock pins off the clock net. The tree builder would give the SRAMs a branch of their own, clocked
+# well apart from the flops around them, so they are hung on the register tree once it is built.
+set macro_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $clock_net} {
+            lappend macro_clock_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+utl::info FLW 70 "took [llength $macro_clock_pins] SRAM clock pins off the clock net"
+
+# Build the tree
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# Find the leaf buffers of the free-running register tree: buffers that drive register clock pins and that reach
+# the clock port through buffers alone, never through a clock gate
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    dict set register_clock_pins [sta::sta_to_db_pin $pin] 1
+}
+proc free_running {net} {
+    for {set step 0} {$step < 20} {incr step} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || ![free_running [[$inst findITerm A] getNet]]} {
+        continue
+    }
+    foreach iterm [$output getITerms] {
+        if {[dict exists $register_clock_pins $iterm]} {
+            lappend leaves $inst
+            break
+        }
+    }
+}
+
+# Hang each SRAM on a buffer of its own, fed from the net that feeds the nearest leaf buffer's parent. The SRAM
+# buffer's heavy load then takes about the time of the leaf stage, so the SRAM is clocked with the registers
+# around it or a little earlier, which leaves its 50 ps input hold to fewer buffers.
+set sram_buffer BUFx12_ASAP7_75t_L
+set macros {}
+foreach iterm $macro_clock_pins {
+    dict lappend macros [$iterm getInst] $iterm
+}
+dict for {macro pins} $macros {
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set nearest ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    set feed [[$nearest findITerm A] getNet]
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal] && [free_running [[[$iterm getInst] findITerm A] getNet]]} {
+            set feed [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    foreach iterm $pins {
+        $iterm connect $feed
+    }
+    set name [string map {. _} [$macro getName]]
+    set load_pins {}
+    foreach iterm $pins {
+        lappend load_pins [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -buffer_cell $sram_buffer -load_pins $load_pins \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+        -buffer_name clkbuf_${name} -net_name clknet_${name}
+    foreach iterm $pins {
+        [$iterm getNet] setSigType CLOCK
+    }
+    utl::info FLW 71 [format "%s clocked from %s, beside %s %.1f um away" [$macro getName] [$feed getName] \
+        [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+}
+
+# Legalize the tree buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Read the constraints again now that the tree is built, so that the port budgets count from its mean arrival
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+# Report the tree
+set reports $report_dir/4_cts
+report_cts -out_file $reports.cts.txt
+report_clock_skew -setup > $reports.skew.txt
+report_clock_skew -hold >> $reports.skew.txt
+set channel [open $reports.skew.txt a]
+foreach corner {ss ff} {
+    puts $channel [format "mean register clock arrival %s %.1f ps" $corner [mean_clock_arrival clk $corner]]
+}
+foreach iterm $macro_clock_pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    dict for {corner seconds} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
+        puts $channel [format "SRAM clock %s %s %.1f ps" [get_full_name $pin] $corner [expr {$seconds * 1e12}]]
+    }
+}
+close $channel
+
+# Repair setup at the slow corner and hold at both, with margin for routing. The SRAM inputs need 50 ps of hold.
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 90
+repair_timing -hold -hold_margin 25 -setup_margin 0 -max_utilization 90 -max_buffer_percent 40 -verbose
+report_worst_slack -max
+report_worst_slack -min
+
+# Legalize the repair
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing with the propagated tree
+report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 -format end > $reports.worst.txt
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
+    > $reports.paths.txt
+report_checks -path_delay min -corner ff -group_path_count 10 -format end > $reports.hold.txt
+report_checks -path_delay min -corner ss -group_path_count 10 -format end >> $reports.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.txt
+set channel [open $reports.summary.txt w]
+foreach corner {ss ff} {
+    foreach side {max min} {
+        set scene [sta::find_scene $corner]
+        puts $channel [format "%s %s worst slack %.1f ps, total negative slack %.1f ps" $corner $side \
+            [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+}
+close $channel
+
+save_stage 4_cts
