@@ -18,5 +18,8 @@ cell area without macros. Every figure rests on the abstract SRAM models and is 
    7,rop_top,detailed placement,+24.6,0,+1.0,0,not run,,r03_top_placement
    8,rop_slice,detailed placement,-8.5,-46,-1.0,not run,not run,"3,992 (scan netlist)",r04_lvt_clock_gate
    9,rop_top,detailed placement,+20.2,0,+1.1,not run,not run,,r04_lvt_clock_gate
+   10,rop_slice,"detailed route, sign-off",-36.8,-563,+15.5,0,0,,r06_slice_first_signoff
+   11,rop_slice,"post-route repair, sign-off",-15.2,-164,+15.6,0,0,"4,583",r06_slice_first_signoff
 
-Rows 8 and 9 are the figures that the README gives.
+Rows 8, 9 and 11 are the figures that the README gives. From row 10 on, WNS and hold are sign-off's,
+with propagated clocks and extracted parasitics.
