@@ -670,7 +670,9 @@ released at once, and the slice must be empty within 24 cycles.
    pipeline without the own-index test,as three samples,"11,738",release-table entry overwritten (R2)
    pipeline without the mask of granted entries,as pipeline,57,grant of a fragment that is not waiting (R12)
 
-Each counterexample is a directed case in ``tests/cases``, which the bench run ``cases`` replays.
+Each counterexample is a directed case in ``tests/cases``, written in block-port cycles with the
+wake cycles that the pipeline model predicts. The bench does not replay these files yet. The same
+hazards are driven by the bench runs ``latency`` (R1 and R12) and ``reuse`` (R2).
 The models also showed the following, which this specification takes up.
 
 - The mask of the entry granted in the previous cycle is not needed once the select sees the entry
