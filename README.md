@@ -18,7 +18,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and tran
 
 The layout figures come from commit 663d40f, run 8 and 9 of the run table in
 [runs/table.rst](runs/table.rst) (record `runs/r04_lvt_clock_gate.rst`). The bench and mutation figures
-come from the CI run of commit BENCH_COMMIT. Every timing figure rests on the abstract SRAM models
+come from the CI run of commit 38bf982, which took 1,224 s from a fresh clone. Every timing figure rests on the abstract SRAM models
 (typical views, derated by 10%) and is an estimate.
 
 | Target | Limit | Measured | Run |
