@@ -72,6 +72,13 @@ module rop_release_queue (
   logic                 forward_half;
   logic [19:0]          forward_entry;
   logic [1:0][19:0]     r3_entry;
+  logic [7:0][1:0]      lane_word_pending;
+  logic [7:0][7:0]      lane_same_word;
+  logic [1:0]           head_pending;
+  logic [1:0]           head_accept;
+  logic [1:0]           bypass_pending;
+  logic [1:0]           bypass_accept;
+  logic [7:0]           query_lane;
 
   // Capture the release lanes
   always_ff @(posedge clk) begin
@@ -149,11 +156,45 @@ module rop_release_queue (
 
   assign select_word = select_head ? head_word : bypass_word;
 
+  // Look up each lane's word in the pending bits and compare the lanes' words ahead of the accept, so that
+  // the retire mask of a bypassed word waits only for the first accepted lane. The timing of the slice's
+  // first layout missed setup on the lookup by the selected word.
+  for (genvar k = 0; k < 8; k++) begin : g_lane_word
+    for (genvar b = 0; b < 2; b++) begin : g_half
+      assign lane_word_pending[k][b] = pending[{lane_word[k], 1'(b)}]
+                                     && !(r3_valid && r3_word == lane_word[k] && r3_retire[b]);
+    end
+
+    for (genvar j = 0; j < 8; j++) begin : g_other
+      assign lane_same_word[k][j] = lane_word[j] == lane_word[k];
+    end
+  end
+
   // Retire every entry of the word that is pending and not already in R3
+  always_comb begin
+    head_accept = 2'd0;
+    bypass_pending = 2'd0;
+    bypass_accept = 2'd0;
+    for (int k = 0; k < 8; k++) begin
+      if (lane_accept[k] && lane_word[k] == head_word) begin
+        head_accept[lane_index[k][0]] = 1'b1;
+      end
+      if (first_accept[k]) begin
+        bypass_pending = bypass_pending | lane_word_pending[k];
+        for (int j = 0; j < 8; j++) begin
+          if (lane_accept[j] && lane_same_word[k][j]) begin
+            bypass_accept[lane_index[j][0]] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_entry
-    assign select_pending[b] = pending[{select_word, 1'(b)}]
-                             && !(r3_valid && r3_word == select_word && r3_retire[b]);
-    assign select_accept[b] = accept_set[{select_word, 1'(b)}];
+    assign head_pending[b] = pending[{head_word, 1'(b)}]
+                           && !(r3_valid && r3_word == head_word && r3_retire[b]);
+    assign select_pending[b] = select_head ? head_pending[b] : bypass_pending[b];
+    assign select_accept[b] = select_head ? head_accept[b] : bypass_accept[b];
     assign select_retire[b] = select_pending[b] || select_accept[b];
   end
 
@@ -229,8 +270,16 @@ module rop_release_queue (
     end
   end
 
-  // Own-index test, counting releases accepted in this cycle
-  assign query_pending = pending[query_index] || accept_set[query_index];
+  // Own-index test, counting releases accepted in this cycle. A lane that carries the index is accepted
+  // exactly when the index is in flight, since a repeated lane has an older lane with the same index, so the
+  // test reads the in-flight flag by the queried index and not by the lanes. The timing of the slice's first
+  // layout missed setup through the lanes' lookups.
+  for (genvar k = 0; k < 8; k++) begin : g_query
+    assign query_lane[k] = lane_valid[k] && lane_index[k] == query_index;
+  end
+
+  assign query_pending = pending[query_index]
+                      || ((|query_lane) && (inflight[query_index] || (grant_valid && grant_index == query_index)));
 
   // Flag a release that is not in flight or repeats an older lane
   always_ff @(posedge clk) begin
