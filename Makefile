@@ -9,7 +9,7 @@ all: slice-place top-place
 include flow/flow.mk
 
 # Sign-off checks of the function at both levels
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function-slice:
 	$(SIGNOFF) run signoff/rop_slice.toml --only $(FUNCTION_CHECKS) --out build/ci/slice-function

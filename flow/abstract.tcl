@@ -13,8 +13,20 @@ set channel [open $view_sdc w]
 puts -nonewline $channel $text
 close $channel
 
-open_stage $build_dir/$::env(VIEW_STAGE).odb $view_sdc
-estimate_parasitics -placement
+# A view from the routed slice carries its extracted wires and its clock tree's latency
+set stage $::env(VIEW_STAGE)
+if {$stage eq "6_final"} {
+    set ::clock_tree_built 1
+}
+open_stage $build_dir/$stage.odb $view_sdc
+if {$stage eq "6_final"} {
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/6_final.spef
+    }
+    set_propagated_clock [all_clocks]
+} else {
+    estimate_parasitics -placement
+}
 
 if {[info exists ::env(VIEW_CORNER)]} {
     set_clock_latency -source 0 [all_clocks]

@@ -99,7 +99,7 @@ $(eval $(call level_rules,rop_slice))
 $(eval $(call level_rules,rop_top))
 
 # Slice abstract and timing views for the top, one session a corner
-VIEW_STAGE ?= 3_place
+VIEW_STAGE ?= 6_final
 build/rop_slice/views/rop_slice.lef: build/rop_slice/$(VIEW_STAGE).odb $(call src,flow/abstract.tcl)
 	$(call run_openroad,rop_slice,abstract,4_abstract_lef,VIEW_STAGE=$(VIEW_STAGE))
 
