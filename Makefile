@@ -39,3 +39,7 @@ model:
 test: ci
 
 ci: lock function ci-slice early
+
+# Own checks
+include scripts/layout.mk
+include scripts/xcheck.mk
