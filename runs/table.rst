@@ -20,6 +20,9 @@ cell area without macros. Every figure rests on the abstract SRAM models and is 
    9,rop_top,detailed placement,+20.2,0,+1.1,not run,not run,,r04_lvt_clock_gate
    10,rop_slice,"detailed route, sign-off",-36.8,-563,+15.5,0,0,,r06_slice_first_signoff
    11,rop_slice,"post-route repair, sign-off",-15.2,-164,+15.6,0,0,"4,583",r06_slice_first_signoff
+   12,rop_slice,detailed placement,-2.2,-2,-1.6,not run,not run,,r07_release_lane_fix
+   13,rop_slice,"global route, repair",-45.3,-576,+15.7,0,not run,,r07_release_lane_fix
 
 Rows 8, 9 and 11 are the figures that the README gives. From row 10 on, WNS and hold are sign-off's,
-with propagated clocks and extracted parasitics.
+with propagated clocks and extracted parasitics. Row 13 is the flow's own report after the tree and global
+route, with propagated clocks and global-route parasitics.
