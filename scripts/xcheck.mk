@@ -1,0 +1,5 @@
+# Reset four-state check
+.PHONY: xcheck
+
+xcheck:
+	bash scripts/xcheck/run.sh
