@@ -36,6 +36,18 @@ register and end at the wait queue's eligible flags (-45.3 ps) and at the grant 
 (-34.9 ps): the broadcast of a grant into the entries' dependency counts and blocking masks, and the
 age-matrix select of the next grant. That loop is the next RTL or floorplan change before freeze.
 
+Detailed routing finished with no violations and -78.1 ps of setup at SS and -4.0 ps of hold
+(-1.5 ps at FF), before any post-route repair. The finish step's repair then stopped in its
+incremental detailed route:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_wait_queue.cov\[135\]$_DFF_P_/SE does not have access point
+
+The pin belongs to a net that the repair did not touch, so ``flow/finish.tcl`` has to rip up the
+wires of such nets as well and route again. This slice has no GDS and no sign-off run; the layout of
+record r06 remains the routed slice of record.
+
 Slice views from the routed slice
 ---------------------------------
 

@@ -22,7 +22,8 @@ cell area without macros. Every figure rests on the abstract SRAM models and is 
    11,rop_slice,"post-route repair, sign-off",-15.2,-164,+15.6,0,0,"4,583",r06_slice_first_signoff
    12,rop_slice,detailed placement,-2.2,-2,-1.6,not run,not run,,r07_release_lane_fix
    13,rop_slice,"global route, repair",-45.3,-576,+15.7,0,not run,,r07_release_lane_fix
+   14,rop_slice,"detailed route (finish stopped, DRT-1231)",-78.1,"-1,768",-4.0,0,0,,r07_release_lane_fix
 
 Rows 8, 9 and 11 are the figures that the README gives. From row 10 on, WNS and hold are sign-off's,
-with propagated clocks and extracted parasitics. Row 13 is the flow's own report after the tree and global
-route, with propagated clocks and global-route parasitics.
+with propagated clocks and extracted parasitics. Rows 13 and 14 are the flow's own reports after global route and
+after detailed route, with propagated clocks.

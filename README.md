@@ -20,8 +20,9 @@ The placed-layout figures come from commit 663d40f, runs 8 and 9 of the run tabl
 [runs/table.rst](runs/table.rst) (record `runs/r04_lvt_clock_gate.rst`), and the routed slice's
 figures from record `runs/r06_slice_first_signoff.rst` (runs 10 and 11, flow of commit 0dcf0f9).
 Commit 741e3b3 then changed the release queue's RTL without a change of function (record
-`runs/r07_release_lane_fix.rst`); its slice reached run 12 at placement and run 13 at global route,
-and has no sign-off run yet. The bench and mutation figures come from the CI run of commit 38bf982,
+`runs/r07_release_lane_fix.rst`); its slice reached run 12 at placement, run 13 at global route and run
+14 at detailed route, where the finish step stopped on DRT-1231, and has no sign-off run yet. The bench, coverage and mutation figures come from the CI run of commit 674253b (1,309 s from a
+fresh clone); the earlier figures came from commit 38bf982,
 and the slice's bench and mutants passed again on commit 741e3b3. Every timing figure rests on the
 abstract SRAM models (typical views, derated by 10%) and is an estimate.
 
