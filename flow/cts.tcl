@@ -9,11 +9,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Take the SRAM clock pins off the clock net. The tree builder would give the SRAMs a branch of their own, clocked
-# well apart from the flops around them, so they are hung on the register tree once it is built.
+# well apart from the flops around them, so they are hung on the register tree once it is built. The slices stay on
+# the net, so that the tree builder clocks them early by the insertion delay that their views give.
 set macro_clock_pins {}
 foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rop_slice"} {
         continue
     }
     set clock_net [[sta::sta_to_db_pin $pin] getNet]

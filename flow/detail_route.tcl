@@ -4,8 +4,8 @@ set ::clock_tree_built 1
 open_stage $build_dir/5_1_grt.odb
 set reports $report_dir/5_route
 
-# Route along the global guides on the layers of global routing, never above M5
-set_routing_layers -signal M2-M5 -clock M4-M5
+# Route along the global guides on the layers of global routing
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route -output_drc $reports.drc.rpt -verbose 1
 
 # Count the router's remaining violations

@@ -13,34 +13,25 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair the slew and setup misses that only the extracted wires show
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 90
 repair_timing -hold -hold_margin 15 -setup_margin 0 -max_utilization 90
 detailed_placement
 
-# Rip up the wires of every net on a cell that was added, resized or moved, and route those nets again
+# Rip up the wires of every net and route them all again along the guides. Ripping up only the nets of cells
+# that were added, resized or moved stopped the router with DRT-1231 (a pin without an access point) on a net that
+# was not touched, next to a moved cell; a full detailed route along the kept guides avoids that.
 set ripped 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr ripped
-        }
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
     }
 }
 utl::info FLW 93 "routing $ripped nets again"
 global_route -end_incremental
-set_routing_layers -signal M2-M5 -clock M4-M5
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route -output_drc $reports.drc.rpt -verbose 1
 
 # Count the router's remaining violations
@@ -107,15 +98,17 @@ write_def $build_dir/6_final.def
 # Give KLayout a run-time copy of the kit's technology file that names the LEFs by absolute path, because it
 # reads relative LEF paths from the DEF's folder and would then stream the layout without its vias
 set lef_entries ""
-foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
+foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs [split [string trim $::env(BLOCK_LEFS)]]] {
     append lef_entries "<lef-files>[file normalize $lef]</lef-files>"
 }
-set technology [runtime_copy $platform_dir/KLayout/asap7.lyt $build_dir/rop_slice.lyt \
+set technology [runtime_copy $platform_dir/KLayout/asap7.lyt $build_dir/$design.lyt \
     {<lef-files>.*?</lef-files>} $lef_entries]
 
-# Stream the GDS with the kit's cell layouts. The SRAM views have no layout and stay empty cells.
+# Stream the GDS with the kit's cell layouts and, in the top, the slice's own GDS. The SRAM views have no layout
+# and stay empty cells.
 set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_\[LRS\]*_220121a.gds]
 set cell_gds [lsearch -all -inline -not $cell_gds *SRAM*]
+lappend cell_gds {*}[split [string trim $::env(BLOCK_GDS)]]
 utl::info FLW 91 "streaming $build_dir/6_final.gds"
 exec env GDS_ALLOW_EMPTY=fakeregfile_.* klayout -zz -rd design_name=$design -rd in_def=$build_dir/6_final.def \
     -rd in_files=[join $cell_gds] -rd seal_file= -rd layer_map= -rd tech_file=$technology \

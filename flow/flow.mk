@@ -27,6 +27,9 @@ rop_slice_SCAN_CHAINS := clk {0 1 2 3}
 rop_slice_BLOCK_LIBS :=
 rop_slice_BLOCK_LEFS :=
 rop_slice_VIEWS :=
+rop_slice_SIGNAL_LAYERS := M2-M5
+rop_slice_CLOCK_LAYERS := M4-M5
+rop_slice_BLOCK_GDS :=
 
 # Top settings
 rop_top_SHORT := top
@@ -37,10 +40,14 @@ rop_top_SCAN_CHAINS := clk {32 33} hclk {34}
 rop_top_BLOCK_LIBS := build/rop_slice/views/rop_slice_%corner%.lib
 rop_top_BLOCK_LEFS := build/rop_slice/views/rop_slice.lef
 rop_top_VIEWS := build/rop_slice/views/rop_slice.lef build/rop_slice/views/rop_slice_ss.lib build/rop_slice/views/rop_slice_ff.lib
+rop_top_SIGNAL_LAYERS := M2-M7
+rop_top_CLOCK_LAYERS := M4-M7
+rop_top_BLOCK_GDS := build/rop_slice/6_final.gds
 
 # Session environment of a level
 level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC=$($(1)_SDC) SHIFT_SDC=$($(1)_SHIFT_SDC) \
-    SCAN_CHAINS="$($(1)_SCAN_CHAINS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" BLOCK_LEFS="$($(1)_BLOCK_LEFS)"
+    SCAN_CHAINS="$($(1)_SCAN_CHAINS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" BLOCK_LEFS="$($(1)_BLOCK_LEFS)" \
+    SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) BLOCK_GDS="$($(1)_BLOCK_GDS)"
 
 # Run one OpenROAD stage: level, script, log name, more environment
 run_openroad = mkdir -p build/$(1)/logs && $(4) $(call level_env,$(1)) $(TIMER) -o build/$(1)/logs/$(3).time \
@@ -140,21 +147,26 @@ ci-slice: build/rop_slice/3_1_place_gp.odb $(call src,flow/ci_checks.tcl)
 
 .PHONY: slice-abstract ci-slice pictures check-floorplan
 
-# Slice clock tree, routing and final layout
-build/rop_slice/4_cts.odb: build/rop_slice/3_place.odb $(call src,flow/cts.tcl)
-	$(call run_openroad,rop_slice,cts,4_cts)
+# Clock tree, routing and final layout of a level
+define route_rules
+build/$(1)/4_cts.odb: build/$(1)/3_place.odb $(call src,flow/cts.tcl)
+	$$(call run_openroad,$(1),cts,4_cts)
 
-build/rop_slice/5_1_grt.odb: build/rop_slice/4_cts.odb $(call src,flow/global_route.tcl)
-	$(call run_openroad,rop_slice,global_route,5_1_grt)
+build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb $(call src,flow/global_route.tcl)
+	$$(call run_openroad,$(1),global_route,5_1_grt)
 
-build/rop_slice/5_route.odb: build/rop_slice/5_1_grt.odb $(call src,flow/detail_route.tcl)
-	$(call run_openroad,rop_slice,detail_route,5_route)
+build/$(1)/5_route.odb: build/$(1)/5_1_grt.odb $(call src,flow/detail_route.tcl)
+	$$(call run_openroad,$(1),detail_route,5_route)
 
-build/rop_slice/6_final.odb build/rop_slice/6_final.gds &: build/rop_slice/5_route.odb $(call src,flow/finish.tcl)
-	$(call run_openroad,rop_slice,finish,6_final)
+build/$(1)/6_final.odb build/$(1)/6_final.gds &: build/$(1)/5_route.odb $($(1)_BLOCK_GDS) $(call src,flow/finish.tcl)
+	$$(call run_openroad,$(1),finish,6_final)
 
-slice-cts: build/rop_slice/4_cts.odb
-slice-grt: build/rop_slice/5_1_grt.odb
-slice-route: build/rop_slice/5_route.odb
-slice-final: build/rop_slice/6_final.odb build/rop_slice/6_final.gds
-.PHONY: slice-cts slice-grt slice-route slice-final
+$($(1)_SHORT)-cts: build/$(1)/4_cts.odb
+$($(1)_SHORT)-grt: build/$(1)/5_1_grt.odb
+$($(1)_SHORT)-route: build/$(1)/5_route.odb
+$($(1)_SHORT)-final: build/$(1)/6_final.odb build/$(1)/6_final.gds
+.PHONY: $($(1)_SHORT)-cts $($(1)_SHORT)-grt $($(1)_SHORT)-route $($(1)_SHORT)-final
+endef
+
+$(eval $(call route_rules,rop_slice))
+$(eval $(call route_rules,rop_top))

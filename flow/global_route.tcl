@@ -4,14 +4,19 @@ set ::clock_tree_built 1
 open_stage $build_dir/4_cts.odb
 set reports $report_dir/5_1_grt
 
-# Route signals on M2 to M5 and the tree on M4 and M5. M1 holds the rails and the cell pins, and the slice ends at M5.
-set_routing_layers -signal M2-M5 -clock M4-M5
+# Route signals on M2 to M5 and the tree on M4 and M5 in the slice, and up to M7 in the top. M1 holds the rails and
+# the cell pins, and M8 and M9 carry the top's supply mesh.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Keep some of each layer free for the detailed router, most of all on M2, where every M1 pin is reached
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.25
+if {$::env(SIGNAL_LAYERS) eq "M2-M7"} {
+    set_global_routing_layer_adjustment M6 0.25
+    set_global_routing_layer_adjustment M7 0.25
+}
 
 # Route, stopping on any overflow
 global_route -congestion_iterations 100 -congestion_report_file $reports.congestion.rpt -verbose
