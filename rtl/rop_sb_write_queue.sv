@@ -59,7 +59,7 @@ module rop_sb_write_queue #(
   logic [1:0][DEPTH-1:0]    clear_target;
   logic [DEPTH-1:0]         slot_allocate;
   logic [DEPTH-1:0][9:0]    allocate_pixel;
-  logic [PW+1:0]            upper_count;
+  logic [PW+1:0]            clear_bound;
   logic [9:0]               head_pixel;
 
   // Write the oldest slot every cycle, one pixel under its byte mask
@@ -180,12 +180,12 @@ module rop_sb_write_queue #(
     end
   end
 
-  // Bound the occupancy after this cycle by counting every incoming write as new. The
-  // bound comes from registers alone, so it stays off the select and release loops.
-  assign upper_count = (PW+2)'(count) - (PW+2)'(pop) + (PW+2)'(set_valid)
-                     + (PW+2)'(clear_valid[0]) + (PW+2)'(clear_valid[1]);
-  assign grant_room = upper_count < (PW+2)'(DEPTH);
-  assign clear_room = upper_count <= (PW+2)'(DEPTH);
+  // Bound the occupancy after this cycle by counting every incoming write as new. The grant
+  // set selects between two bounds from registers alone at the end, because it arrives late
+  // from the grant register and the room feeds the select and release loops.
+  assign clear_bound = (PW+2)'(count) - (PW+2)'(pop) + (PW+2)'(clear_valid[0]) + (PW+2)'(clear_valid[1]);
+  assign grant_room = set_valid ? clear_bound < (PW+2)'(DEPTH - 1) : clear_bound < (PW+2)'(DEPTH);
+  assign clear_room = set_valid ? clear_bound < (PW+2)'(DEPTH) : clear_bound <= (PW+2)'(DEPTH);
 
   // Look up the pixel read in I3
   always_comb begin
