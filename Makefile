@@ -43,3 +43,32 @@ ci: lock function ci-slice early
 # Own checks
 include scripts/layout.mk
 include scripts/xcheck.mk
+include scripts/flat.mk
+include scripts/scanshift.mk
+
+# Full sign-off of both levels from the layout, with the own checks, continuing past a failed step
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_STEPS := signoff-slice signoff-top flat scanshift-slice scanshift-top layout-report xcheck
+
+.PHONY: signoff layouts signoff-slice signoff-top flat
+
+# Flat timing and the clock report share their four sessions
+flat:
+	$(MAKE) -j4 flat-timing clock-report
+
+layouts: build/rop_slice/6_final.gds build/rop_top/6_final.gds $(rop_top_VIEWS) build/rop_slice/views/rop_slice_tt.lib
+
+signoff-slice:
+	$(SIGNOFF) run signoff/rop_slice.toml --out $(SIGNOFF_OUT)/rop_slice
+
+signoff-top:
+	$(SIGNOFF) run signoff/rop_top.toml --out $(SIGNOFF_OUT)/rop_top
+
+signoff: layouts
+	@mkdir -p $(SIGNOFF_OUT); failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff step $$step"; \
+	    $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
+	    tail -3 $(SIGNOFF_OUT)/$$step.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff FAIL:$$failed"; exit 1; fi; echo "signoff steps all passed"
