@@ -28,7 +28,9 @@ rop_slice_BLOCK_LIBS :=
 rop_slice_BLOCK_LEFS :=
 rop_slice_VIEWS :=
 rop_slice_SIGNAL_LAYERS := M2-M5
-rop_slice_CLOCK_LAYERS := M4-M5
+# The slice's tree takes M3 too: on M4 and M5 alone, global routing detoured a tree net around the SRAMs by
+# 30 um, and the wait queue's flops then missed hold by 50 ps at FF
+rop_slice_CLOCK_LAYERS := M3-M5
 rop_slice_BLOCK_GDS :=
 
 # Top settings
