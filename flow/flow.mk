@@ -32,6 +32,7 @@ rop_slice_SIGNAL_LAYERS := M2-M5
 # 30 um, and the wait queue's flops then missed hold by 50 ps at FF
 rop_slice_CLOCK_LAYERS := M3-M5
 rop_slice_BLOCK_GDS :=
+rop_slice_POST_ROUTE_REPAIR := 1
 
 # Top settings
 rop_top_SHORT := top
@@ -45,11 +46,13 @@ rop_top_VIEWS := build/rop_slice/views/rop_slice.lef build/rop_slice/views/rop_s
 rop_top_SIGNAL_LAYERS := M2-M7
 rop_top_CLOCK_LAYERS := M4-M7
 rop_top_BLOCK_GDS := build/rop_slice/6_final.gds
+rop_top_POST_ROUTE_REPAIR := 0
 
 # Session environment of a level
 level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC=$($(1)_SDC) SHIFT_SDC=$($(1)_SHIFT_SDC) \
     SCAN_CHAINS="$($(1)_SCAN_CHAINS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" BLOCK_LEFS="$($(1)_BLOCK_LEFS)" \
-    SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) BLOCK_GDS="$($(1)_BLOCK_GDS)"
+    SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) BLOCK_GDS="$($(1)_BLOCK_GDS)" \
+    POST_ROUTE_REPAIR=$($(1)_POST_ROUTE_REPAIR)
 
 # Run one OpenROAD stage: level, script, log name, more environment
 run_openroad = mkdir -p build/$(1)/logs && $(4) $(call level_env,$(1)) $(TIMER) -o build/$(1)/logs/$(3).time \
