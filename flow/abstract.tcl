@@ -13,15 +13,16 @@ set channel [open $view_sdc w]
 puts -nonewline $channel $text
 close $channel
 
-# A view from the routed slice carries its extracted wires and its clock tree's latency
+# A view from a routed stage carries its extracted wires and its clock tree's latency
 set stage $::env(VIEW_STAGE)
-if {$stage eq "6_final"} {
+set routed [file exists $build_dir/$stage.spef]
+if {$routed} {
     set ::clock_tree_built 1
 }
 open_stage $build_dir/$stage.odb $view_sdc
-if {$stage eq "6_final"} {
+if {$routed} {
     foreach corner $corners {
-        read_spef -corner $corner $build_dir/6_final.spef
+        read_spef -corner $corner $build_dir/$stage.spef
     }
     set_propagated_clock [all_clocks]
 } else {
