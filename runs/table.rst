@@ -23,7 +23,13 @@ cell area without macros. Every figure rests on the abstract SRAM models and is 
    12,rop_slice,detailed placement,-2.2,-2,-1.6,not run,not run,,r07_release_lane_fix
    13,rop_slice,"global route, repair",-45.3,-576,+15.7,0,not run,,r07_release_lane_fix
    14,rop_slice,"detailed route (finish stopped, DRT-1231)",-78.1,"-1,768",-4.0,0,0,,r07_release_lane_fix
+   15,rop_slice,"detailed placement, clock tree",+2.0,0,+23.3,not run,not run,"5,184 (synthesis)",r08_grant_loop_and_first_top
+   16,rop_slice,"global route, repair (tree on M3 to M5)",-90.9,"-8,148",-10.3,0,not run,,r08_grant_loop_and_first_top
+   17,rop_slice,detailed route,-108.4,"-22,081",-6.3,0,0,,r08_grant_loop_and_first_top
+   18,rop_slice,"post-route repair, second route, GDS",-78.9,"-27,684",+13.2,0,0,,r08_grant_loop_and_first_top
+   T1,rop_top (trial),"detailed route, GDS (views of slice stage 4_cts)",-12.8,-19,+3.1,0,0,,r08_grant_loop_and_first_top
+   19,rop_top,"clock tree, repair (views of slice run 17)",-8.3,-108,-56.4,not run,not run,,r08_grant_loop_and_first_top
 
-Rows 8, 9 and 11 are the figures that the README gives. From row 10 on, WNS and hold are sign-off's,
-with propagated clocks and extracted parasitics. Rows 13 and 14 are the flow's own reports after global route and
-after detailed route, with propagated clocks.
+Rows 8, 9 and 11 are the figures that the README gave before record r08. In rows 10 and 11, WNS and
+hold are sign-off's, with propagated clocks and extracted parasitics. Rows 12 to 19 and T1 are the
+flow's own reports, with propagated clocks from row 13 on and extracted wires from detailed route on.

@@ -8,7 +8,7 @@ section covers any of its samples. It is built on ASAP7 at 850 MHz as eight iden
 release table) and a top level (`rop_top`) with the edge registers, dispatch, wake lanes and an
 AHB-Lite register block.
 
-![Placed slice](runs/pictures/rop_slice_placed.png)
+![Routed slice](runs/pictures/rop_slice_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and transfer rules are in
 [doc/interface.rst](doc/interface.rst), and the review table is
@@ -16,59 +16,61 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and tran
 
 ## Status
 
-The placed-layout figures come from commit 663d40f, runs 8 and 9 of the run table in
-[runs/table.rst](runs/table.rst) (record `runs/r04_lvt_clock_gate.rst`), and the routed slice's
-figures from record `runs/r06_slice_first_signoff.rst` (runs 10 and 11, flow of commit 0dcf0f9).
-Commit 741e3b3 then changed the release queue's RTL without a change of function (record
-`runs/r07_release_lane_fix.rst`); its slice reached run 12 at placement, run 13 at global route and run
-14 at detailed route, where the finish step stopped on DRT-1231, and has no sign-off run yet. The bench, coverage and mutation figures come from the CI run of commit 674253b (1,309 s from a
-fresh clone); the earlier figures came from commit 38bf982,
-and the slice's bench and mutants passed again on commit 741e3b3. Every timing figure rests on the
-abstract SRAM models (typical views, derated by 10%) and is an estimate.
+The RTL is frozen at commit 59db2ec. Its last change took the grant set off the front of the
+scoreboard queues' room, the slice's worst setup loop at global route (record
+`runs/r08_grant_loop_and_first_top.rst`). After freeze, an RTL change needs a reason from a report,
+a review or a failing test.
+
+The slice figures below come from the flow of commit de62378 on that RTL (runs 15 to 18 of the run
+table in [runs/table.rst](runs/table.rst)), the top's from the trial top of record r08 (run T1) and
+from run 19. Bench, coverage and mutation figures come from the CI run of commit 0beaac2 (2,102 s
+from a fresh clone, on a loaded machine). Every timing figure rests on the abstract SRAM models
+(typical views, derated by 10%) and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock `clk` | 850 MHz (1.176 ns) | constrained at 1.176 ns in every stage | constraints/ |
-| Slice placed WNS at SS, ideal clocks | no worse than -0.059 ns | -0.0022 ns (TNS -0.002 ns) | run 12 |
-| Top placed WNS at SS, ideal clocks | no worse than -0.059 ns | +0.020 ns (TNS 0) | run 9 |
-| Slice cells at synthesis | about 23,000 (planned; limit 46,000) | 30,907 at `WQ_DEPTH` 32 | run 12, r07 |
-| Top cells of its own at synthesis | about 15,000 (planned; limit 30,000) | 16,215 | run 9, r01 |
-| Block cells | about 200,000 | 263,471 (8 x 30,907 + 16,215) | run 9, 12 |
-| `WQ_DEPTH` | 32 to 48, planned 40 | 32 (the value nearest 23,000 cells) | r01 |
-| Slice outline | 52% utilization, near-square | core 101.47 x 101.52 um, die 105.79 x 105.84 um, 53.7% after placement | run 12 |
-| Slice utilization on the routed layout | 52% planned (own tolerance 5 points) | 57.7%, standard cells and macros over the core (open) | r07, on run 11 |
-| Top die | two rows of four, channels at most 12 um | 490.32 x 248.40 um, channels 10.854 um | run 9, r07 |
-| SLVT share | at most 35% of cells | slice 6.5% routed, top 0.3% placed | r07 |
+| Slice cells at synthesis | about 23,000 (planned; limit 46,000) | 30,786 at `WQ_DEPTH` 32 | run 15 |
+| Top cells of its own at synthesis | about 15,000 (planned; limit 30,000) | 16,215 | run 19 |
+| Block cells | about 200,000 | 262,503 (8 x 30,786 + 16,215) | runs 15, 19 |
+| Slice outline | 52% utilization, near-square | core 101.466 x 101.520 um, die 105.786 x 105.840 um | run 15 |
+| Slice utilization on the routed layout | 52% planned (own tolerance 5 points) | 58.6%, standard cells and macros over the core (open) | run 18 |
+| Top outline | two rows of four, channels at most 12 um | die 490.32 x 248.40 um, core 488.16 x 246.24 um, channels 10.854 um | run 9 |
+| SLVT share | at most 35% of cells | slice 5.7% routed | run 18 |
+| Slice setup at SS, flow report after post-route repair | at least 0 | -0.0789 ns, TNS -27.7 ns (open) | run 18 |
+| Slice sign-off (`make signoff-slice`, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, routing, equivalence, gate-level bench, power, IR among them); slack, clocks and electrical fail (open) | run 18 |
+| Slice setup and hold at sign-off | at least 0 | setup -0.0789 ns at SS, hold -0.0248 ns (one input-port path) | run 18 |
+| Slice static IR drop | at most 1.0% | 0.62% (estimate), 42.7 mW | run 18 |
+| Slice scan chains, shift simulation | every chain shifts | 4 chains of 844, 843, 844 and 843 flops pass | run 18 |
+| Top clock tree | balanced against the slice views | mean register arrival 681.2 ps at SS, hold -0.0564 ns at FF after repair (open) | run 19 |
+| Top routing, GDS, sign-off, flat timing | sign-off limits | not reached on the frozen RTL (open) | |
 | `FIGURE fragments_per_cycle` | at least 8.0 | 8.0 | bench run `workload` |
 | Stall rate, overlapping coverage | follows the depth | 0.563 | bench run `overlap` |
 | Intake to wake, release to wake | at most 8 and 7 cycles | 7 and 6, exact | bench run `latency` |
 | Mutants (slice, top) | 26 of 30 and 14 of 20 caught | both bars met at both levels | CI |
-| Coverage (slice, top) | the specification's bars | pass at both levels | r06, CI |
-| Slice routed, setup at SS (sign-off) | at least 0 | -0.0152 ns, 25 endpoints (open) | r06 |
-| Slice setup at SS after global route and repair | at least 0 | -0.0453 ns, grant register to eligibility (open) | run 13 |
-| Slice hold at FF, both modes (sign-off) | at least 0 | +0.0156 ns | r06 |
-| Slice static IR drop | at most 1.0% | 0.89% (estimate) | r06 |
-| Slice DRC, LVS, routing, equivalence, gate-level bench, coverage | clean | pass | r06 |
-| Top clock tree, routing, GDS, sign-off, flat timing | sign-off limits | not run yet | |
+| Coverage (slice, top) | the specification's bars | pass at both levels | CI |
 
-Closed: the RTL of both levels at full size, the reference model and the bench (twelve runs, all
-passing), the mutation and coverage checks at both levels, the Murphi models, synthesis, scan swap
-and stitching, floorplans, power grids and placement of both levels at 850 MHz within 5% of the
-period. The slice is routed to GDS (`make slice-final`), and the full `signoff run` of record r06
-passed every check but setup and the run record. The slice's views for the top are written from the
-routed slice, one session a corner.
+Closed: the RTL of both levels at full size and frozen, the reference model and the bench, the
+mutation and coverage checks at both levels (in CI), the Murphi models, synthesis, scan swap and
+stitching, floorplans, power grids and placement of both levels. The slice is routed with no
+violations to a GDS on the frozen RTL (`make slice-final`), its views for the top are written by make
+from a routed stage, one session a corner, and its scan chains shift in simulation. A trial top,
+built from views of an earlier slice stage, was routed with no violations to a GDS (record r08).
 
-Open: the slice's setup at SS (after the release lane fix of commit 741e3b3 the worst paths run from
-the grant register into the wait queue's eligibility and back into the grant register), the routed
-slice's utilization against the plan's 52%, the top's clock tree, routing, GDS and sign-off, flat
-timing across the hierarchy, the own scan-shift script, `make signoff`, RTL freeze and the parity
-ECO. The RTL is not frozen and the design is not signed off. `signoff/pending` lists the open items
-that the checks see, with their figures.
+Open: the slice's setup (-78.9 ps at SS), slew, capacitance, clock slew, port skew and hold misses
+that its sign-off run lists; the slice's utilization against the plan; the top's clock tree (its
+registers are clocked 681 ps after the root at SS and hold repair left -56.4 ps), global and
+detailed routing, GDS and sign-off on the frozen RTL; flat timing across the hierarchy, the clock
+report and the top's scan-shift simulation, which need the routed top; a run of `make signoff` from a
+clean checkout and its run time; and the parity ECO. The design is not signed off. `signoff/pending`
+lists the open items with their figures.
 
-Own checks outside CI: `make layout-report` (utilization, channels and threshold-voltage mix of the
-routed databases; it fails today on the slice's utilization and on the missing routed top) and
-`make xcheck` (a four-state Icarus run of `rop_top` in which no control output may be unknown after
-reset).
+Own checks outside CI, run by `make signoff`: `make layout-report` (utilization, channels and
+threshold-voltage mix; it fails on the slice's utilization), `make xcheck` (a four-state Icarus run
+of `rop_top` in which no control output may be unknown after reset), `make scanshift-slice` and
+`make scanshift-top`, and `make flat` (flat OpenSTA timing and the clock report). Each was seen to
+fail on a bad input. The flat timing and the top's shift simulation have run only on stand-in
+inputs so far.
 
 ## Tools
 
@@ -78,11 +80,12 @@ The flow uses the tools installed on the machine and the ASAP7 platform under `$
 |---|---|
 | `signoff` | the project's sign-off command (every check of function, logic, timing, layout and decks) |
 | Yosys with `read_slang` | synthesis |
-| OpenROAD | floorplan, power grid, placement, repair, timing views |
-| Verilator | the bench (run by `signoff`) |
-| Icarus Verilog | the four-state reset check, `make xcheck` |
+| OpenROAD | floorplan, power grid, placement, clock tree, routing, repair, timing views |
+| OpenSTA (`sta`) | flat timing of both levels, `make flat` |
+| Verilator | the bench (run by `signoff`), the top's scan-shift simulation |
+| Icarus Verilog | the four-state reset check (`make xcheck`) and the slice's scan-shift simulation |
 | rumur (Debian package) | the Murphi models, `make model`, outside CI |
-| KLayout | layout pictures |
+| KLayout | GDS streaming and layout pictures |
 | GNU make, Python 3 | the build |
 
 ## Use
@@ -92,8 +95,11 @@ The flow uses the tools installed on the machine and the ASAP7 platform under `$
 | `make test` | the CI test: lock, design, bench, coverage and mutants at both levels, the slice through global placement with its checks, `signoff run --early` at both levels |
 | `make slice-place`, `make top-place` | a level through detailed placement, checkpoints in `build/LEVEL/` |
 | `make slice-abstract` | the slice's LEF and Liberty views for the top |
-| `make slice-final` | the slice through clock tree, routing, post-route repair and fill to `build/rop_slice/6_final.gds` |
-| `signoff run signoff/rop_slice.toml` | the slice's full sign-off on that layout (about 15 minutes) |
+| `make slice-final`, `make top-final` | a level through clock tree, routing and fill to `build/LEVEL/6_final.gds` (the slice also with post-route repair) |
+| `make signoff` | both layouts and the slice views from a clean checkout, then `signoff run` at both levels and the own checks below, continuing past a failed step |
+| `make signoff-slice`, `make signoff-top` | the full `signoff run` of one level on its layout as it stands |
+| `make flat` | flat timing of `rop_top` with every slice copy in OpenSTA, func and shift at SS and FF, and the clock report by level |
+| `make scanshift-slice`, `make scanshift-top` | a shift through every scan chain of a level's final netlist (`make scanshift-bad` cuts a chain and must fail) |
 | `make layout-report` | utilization, channels and threshold-voltage mix of both routed levels |
 | `make xcheck` | the four-state reset check of `rop_top` in Icarus |
 | `make check-floorplan` | the placed slice against the floorplan and scan targets |
