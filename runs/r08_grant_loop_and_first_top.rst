@@ -93,7 +93,11 @@ mean register clock arrival at the top is 681.2 ps at SS, against 459.0 ps on th
 hold repair found 3,286 endpoints and ended at -56.4 ps at FF on ``u_status_sync`` scan enables,
 with 4 hold buffers left in place, where the trial top's repair had inserted 6,544 (run 19). Its
 global route was still in maze routing, with no congestion report, after 33 minutes (the trial top's
-took under 3), and it was stopped by hand. The cause was not found. The top therefore has no routed
+took under 3), and it was stopped by hand. A scratch global route of the same database with ten
+congestion iterations and congestion allowed left 1,322 overflows (661 on M6, 356 on M2, 254 on M4).
+Nearly all lie at x = 225 to 300 um and y below 25 um, the mouth of the centre channel on the south
+edge, where the south ports enter between the slices above a 4.3 um margin. Why the trial top routed
+there and this one did not was not found. The top therefore has no routed
 database, GDS or sign-off run on the frozen RTL, and flat timing, the clock report and the top's
 scan-shift simulation have not run on final inputs.
 
