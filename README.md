@@ -23,8 +23,8 @@ a review or a failing test.
 
 The slice figures below come from the flow of commit de62378 on that RTL (runs 15 to 18 of the run
 table in [runs/table.rst](runs/table.rst)), the top's from the trial top of record r08 (run T1) and
-from run 19. Bench, coverage and mutation figures come from the CI run of commit 0beaac2 (2,102 s
-from a fresh clone, on a loaded machine). Every timing figure rests on the abstract SRAM models
+from run 19. Bench, coverage and mutation figures come from the CI run of commit e4fba5f (1,827 s
+from a fresh clone). Every timing figure rests on the abstract SRAM models
 (typical views, derated by 10%) and is an estimate.
 
 | Target | Limit | Measured | Run |
