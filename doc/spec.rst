@@ -342,10 +342,9 @@ Slice outline
 The floorplan stage sets the slice outline from the scan netlist, so that the standard cells and
 the five macros fill 52% of the core in a near-square outline (aspect ratio 0.9 to 1.1). The
 estimate below was made from the planned 23,000 cells, before the first synthesis, and the
-synthesized slice is larger (see Size). At ``WQ_DEPTH`` 32 the scan netlist holds 3,992 um² of
-standard cells, which with the macros sets a core of 101.47 x 101.52 um and a die of
-105.79 x 105.84 um. The estimate
-assumes that about one cell in five is a scan flop (``SDFHx1``, 1.35 x 0.27 um) and that the other
+synthesized slice is larger (see Size). At ``WQ_DEPTH`` 32 the scan netlist of the frozen RTL holds
+4,100 um² of standard cells, which with the macros sets a core of 102.492 x 102.600 um and a die of
+106.812 x 106.920 um. The estimate assumes that about one cell in five is a scan flop (``SDFHx1``, 1.35 x 0.27 um) and that the other
 cells average 0.10 um², which gives 0.153 um² a cell.
 
 .. csv-table:: Slice outline estimate
@@ -375,8 +374,13 @@ Top outline
 The slices are placed in two rows of four. The south row is R0 and the north row MX, so both rows
 face a horizontal spine with the same pin order. Columns are x[1:0] from west to east and rows are
 y[0] from south to north, so slice n sits in column n[1:0] and row n[2]. The channels between the
-columns are plain (no cells) and at most 12 um wide. A west strip and an east strip at the die
-edges hold the edge registers.
+columns are plain and at most 12 um wide. A west strip and an east strip at the die edges hold the
+edge registers.
+
+The channels are soft placement blockages, so they hold only the repair buffers of the wires that
+cross them and the clock trunk's buffers. The margin strips under the south row and over the north
+row have no rows except at the mouth of the centre channel. Logic that the placer had put at the
+south pins crowded that mouth, and global route overflowed there.
 
 .. csv-table:: Top outline estimate
    :header: Dimension,Make-up
@@ -385,8 +389,8 @@ edges hold the edge registers.
    Width 455 um,"West strip 15.5, four slices of 97, three channels of 12, east strip 15.5"
    Height 225 um,Two slices of 97 and a 31 um spine
 
-With the synthesized slice of 105.79 x 105.84 um the die is 490.32 x 248.40 um. The west strip is
-21.6 um, the channels 10.85 um, the spine 30.24 um and the east strip about 13 um.
+With the synthesized slice of 106.812 x 106.920 um the die is 495.504 x 250.560 um. The west strip
+is 21.6 um, the channels 11.124 um, the spine 30.24 um and the east strip about 13 um.
 
 At most about 510 nets cross the spine at its busiest point (224 intake, 120 release, 96 grant and
 status wires, 64 scan wires and 8 resets). A 31 um spine offers about 2,000 horizontal tracks on M2,

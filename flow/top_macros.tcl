@@ -49,4 +49,55 @@ if {$slices != 8} {
     utl::error FLW 33 "expected eight slices, found $slices"
 }
 
+# Keep logic out of the margin strips under and over the slice rows, and steer it out of the channels between the
+# columns. Placed at the mouth of the centre channel, the bus logic crowded the south strip and the channel's foot,
+# and global route overflowed there.
+set core [$block getCoreArea]
+set strip_top [expr {round($south_margin * $dbu)}]
+set strip_bottom [expr {round(($south_margin + 2 * $slice_height + $spine) * $dbu)}]
+set first_column [expr {round($west_strip * $dbu)}]
+set last_column [expr {round(($west_strip + 3 * $size(column_pitch_um) + $slice_width) * $dbu)}]
+set centre_west [expr {round(($west_strip + $size(column_pitch_um) + $slice_width) * $dbu)}]
+set centre_east [expr {round(($west_strip + 2 * $size(column_pitch_um)) * $dbu)}]
+
+# Cut the margin strips' rows back to the edge strips and the centre channel's mouth. The global placer does not
+# read placement blockages, and the legalizer could not move the cells that it put there far enough.
+set keep [list [$core xMin] $first_column $centre_west $centre_east $last_column [$core xMax]]
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $strip_top && [$box yMax] <= $strip_bottom} {
+        continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    foreach {low high} $keep {
+        set first [expr {int(ceil(double($low - $origin_x) / $site_width))}]
+        set last [expr {int(floor(double(min($high, $row_end) - $origin_x) / $site_width))}]
+        if {$last > $first} {
+            odb::dbRow_create $block ${name}_$first $site [expr {$origin_x + $first * $site_width}] $origin_y \
+                $orient HORIZONTAL [expr {$last - $first}] $site_width
+        }
+    }
+    incr cut
+}
+
+# Block the channels softly, so that repair and clock buffers may still go there
+set row_low [list [$core yMin] [expr {round(($south_margin + $slice_height + $spine) * $dbu)}]]
+set row_high [list [expr {round(($south_margin + $slice_height) * $dbu)}] [$core yMax]]
+for {set column 0} {$column < 3} {incr column} {
+    set x_low [expr {round(($west_strip + $column * $size(column_pitch_um) + $slice_width) * $dbu)}]
+    set x_high [expr {round(($west_strip + ($column + 1) * $size(column_pitch_um)) * $dbu)}]
+    foreach y_low $row_low y_high $row_high {
+        set blockage [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high]
+        $blockage setSoft
+    }
+}
+utl::info FLW 34 "cut $cut rows in the margin strips and blocked the six channel sections softly"
+
 save_stage 2_2_macros
