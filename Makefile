@@ -56,7 +56,7 @@ SIGNOFF_STEPS := signoff-slice signoff-top flat scanshift-slice scanshift-top la
 flat:
 	$(MAKE) -j4 flat-timing clock-report
 
-layouts: build/rop_slice/6_final.gds build/rop_top/6_final.gds $(rop_top_VIEWS) build/rop_slice/views/rop_slice_tt.lib
+layouts: build/rop_slice/7_eco.gds build/rop_top/7_eco.gds $(rop_top_VIEWS) build/rop_slice/views/rop_slice_tt.lib
 
 signoff-slice:
 	$(SIGNOFF) run signoff/rop_slice.toml --out $(SIGNOFF_OUT)/rop_slice

@@ -45,7 +45,7 @@ rop_top_BLOCK_LEFS := build/rop_slice/views/rop_slice.lef
 rop_top_VIEWS := build/rop_slice/views/rop_slice.lef build/rop_slice/views/rop_slice_ss.lib build/rop_slice/views/rop_slice_ff.lib
 rop_top_SIGNAL_LAYERS := M2-M7
 rop_top_CLOCK_LAYERS := M4-M7
-rop_top_BLOCK_GDS := build/rop_slice/6_final.gds
+rop_top_BLOCK_GDS := build/rop_slice/7_eco.gds
 rop_top_POST_ROUTE_REPAIR := 0
 
 # Session environment of a level
@@ -111,7 +111,7 @@ $(eval $(call level_rules,rop_slice))
 $(eval $(call level_rules,rop_top))
 
 # Slice abstract and timing views for the top, one session a corner
-VIEW_STAGE ?= 6_final
+VIEW_STAGE ?= 7_eco
 build/rop_slice/views/rop_slice.lef: build/rop_slice/$(VIEW_STAGE).odb $(call src,flow/abstract.tcl)
 	$(call run_openroad,rop_slice,abstract,4_abstract_lef,VIEW_STAGE=$(VIEW_STAGE))
 
@@ -163,14 +163,21 @@ build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb $(call src,flow/global_route.tcl)
 build/$(1)/5_route.odb: build/$(1)/5_1_grt.odb $(call src,flow/detail_route.tcl)
 	$$(call run_openroad,$(1),detail_route,5_route)
 
-build/$(1)/6_final.odb build/$(1)/6_final.gds &: build/$(1)/5_route.odb $($(1)_BLOCK_GDS) $(call src,flow/finish.tcl)
+build/$(1)/6_final.odb build/$(1)/6_final.gds &: build/$(1)/5_route.odb $($(1)_BLOCK_GDS) \
+    $(call src,flow/finish.tcl flow/final_layout.tcl)
 	$$(call run_openroad,$(1),finish,6_final)
+
+# Timing ECO on the extracted wires of the finished layout
+build/$(1)/7_eco.odb build/$(1)/7_eco.gds &: build/$(1)/6_final.odb $($(1)_BLOCK_GDS) \
+    $(call src,flow/eco.tcl flow/final_layout.tcl)
+	$$(call run_openroad,$(1),eco,7_eco,ECO_INPUT=6_final ECO_STAGE=7_eco)
 
 $($(1)_SHORT)-cts: build/$(1)/4_cts.odb
 $($(1)_SHORT)-grt: build/$(1)/5_1_grt.odb
 $($(1)_SHORT)-route: build/$(1)/5_route.odb
 $($(1)_SHORT)-final: build/$(1)/6_final.odb build/$(1)/6_final.gds
-.PHONY: $($(1)_SHORT)-cts $($(1)_SHORT)-grt $($(1)_SHORT)-route $($(1)_SHORT)-final
+$($(1)_SHORT)-eco: build/$(1)/7_eco.odb build/$(1)/7_eco.gds
+.PHONY: $($(1)_SHORT)-cts $($(1)_SHORT)-grt $($(1)_SHORT)-route $($(1)_SHORT)-final $($(1)_SHORT)-eco
 endef
 
 $(eval $(call route_rules,rop_slice))

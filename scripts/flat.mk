@@ -2,7 +2,7 @@
 STA ?= sta
 OPENROAD ?= openroad
 FLAT_DIR ?= build/flat
-FLAT_STAGE ?= 6_final
+FLAT_STAGE ?= 7_eco
 FLAT_TOP_DB ?= build/rop_top/$(FLAT_STAGE).odb
 FLAT_SLICE_DB ?= build/rop_slice/$(FLAT_STAGE).odb
 FLAT_TOP_NETLIST ?= $(FLAT_DIR)/netlists/rop_top.v

@@ -45,8 +45,8 @@ set out_dir [setting OUT_DIR build/flat]
 set slack_limit [setting SLACK_LIMIT_PS 0]
 set top_netlist [setting TOP_NETLIST build/flat/netlists/rop_top.v]
 set slice_netlist [setting SLICE_NETLIST build/flat/netlists/rop_slice.v]
-set top_spef [setting TOP_SPEF build/rop_top/6_final.spef]
-set slice_spef [setting SLICE_SPEF build/rop_slice/6_final.spef]
+set top_spef [setting TOP_SPEF build/rop_top/7_eco.spef]
+set slice_spef [setting SLICE_SPEF build/rop_slice/7_eco.spef]
 set sdc_files {func constraints/rop_top.sdc shift constraints/rop_top_shift.sdc}
 if {![dict exists $sdc_files $mode]} {
     error "MODE must be one of [dict keys $sdc_files], not '$mode'"

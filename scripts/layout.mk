@@ -1,8 +1,8 @@
 # Layout report targets
 OPENROAD ?= openroad
 LAYOUT_REPORT_DIR ?= build/layout_check
-LAYOUT_SLICE_DB ?= build/rop_slice/6_final.odb
-LAYOUT_TOP_DB ?= build/rop_top/6_final.odb
+LAYOUT_SLICE_DB ?= build/rop_slice/7_eco.odb
+LAYOUT_TOP_DB ?= build/rop_top/7_eco.odb
 
 .PHONY: layout-report layout-report-slice layout-report-top
 

@@ -22,7 +22,7 @@ if {![dict exists $expected_macros $design]} {
     puts "FAIL: DESIGN is $design, not rop_slice or rop_top"
     exit 1
 }
-set db_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/$design/6_final.odb"}]
+set db_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/$design/7_eco.odb"}]
 
 # Read the database
 puts "Reading $db_file for $design"

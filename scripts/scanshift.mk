@@ -1,6 +1,6 @@
 # Scan shift simulation
-SCANSHIFT_SLICE_DB ?= build/rop_slice/6_final.odb
-SCANSHIFT_TOP_DB ?= build/rop_top/6_final.odb
+SCANSHIFT_SLICE_DB ?= build/rop_slice/7_eco.odb
+SCANSHIFT_TOP_DB ?= build/rop_top/7_eco.odb
 SCANSHIFT_SLICE_SIM ?= icarus
 SCANSHIFT_TOP_SIM ?= verilator
 SCANSHIFT_BAD ?=

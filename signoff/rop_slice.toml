@@ -3,8 +3,8 @@ design = "designs/rop_slice.json"
 
 [files]
 synth = "build/rop_slice/1_synth.v"
-odb = "build/rop_slice/6_final.odb"
-gds = "build/rop_slice/6_final.gds"
+odb = "build/rop_slice/7_eco.odb"
+gds = "build/rop_slice/7_eco.gds"
 
 # Behavioural models with the kit's pin names
 [[macro]]

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/rop_top/1_synth.v"
-odb = "build/rop_top/6_final.odb"
-gds = "build/rop_top/6_final.gds"
+odb = "build/rop_top/7_eco.odb"
+gds = "build/rop_top/7_eco.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -18,7 +18,7 @@ model = ["models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "rop_slice"
 lef = "build/rop_slice/views/rop_slice.lef"
-gds = "build/rop_slice/6_final.gds"
+gds = "build/rop_slice/7_eco.gds"
 lib = { slow = "build/rop_slice/views/rop_slice_ss.lib", fast = "build/rop_slice/views/rop_slice_ff.lib", typical = "build/rop_slice/views/rop_slice_tt.lib" }
 
 [[mode]]

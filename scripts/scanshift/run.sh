@@ -4,8 +4,8 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 level="${1:-}"
-database="${2:-build/$level/6_final.odb}"
-slice_database="${SCANSHIFT_SLICE_DB:-build/rop_slice/6_final.odb}"
+database="${2:-build/$level/7_eco.odb}"
+slice_database="${SCANSHIFT_SLICE_DB:-build/rop_slice/7_eco.odb}"
 simulator="${SCANSHIFT_SIM:-icarus}"
 bad="${SCANSHIFT_BAD:-}"
 limit="${SCANSHIFT_TIMEOUT:-3600}"

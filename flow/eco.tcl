@@ -1,0 +1,156 @@
+# Timing ECO on the finished layout
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+set input $::env(ECO_INPUT)
+set stage $::env(ECO_STAGE)
+open_stage $build_dir/$input.odb
+set reports $report_dir/$stage
+set block [ord::get_db_block]
+
+# Read the input stage's extracted wires at each corner
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/$input.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+remove_fillers
+
+# Record each net's pins with their cells and places, to find the nets that the repairs touch
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set nets_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [net_signature $net]
+    }
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# Upsize each clock buffer whose sinks see an edge slower than 58 ps at SS. Clock edges here run about 5% slower at
+# SS than at TT, where the limit of 60 ps is read.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_slew_limit 58e-12
+sta::worst_slack_cmd max
+set upsized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            foreach edge {rise fall} {
+                set slew [[lindex [$pin vertices] 0] slew $edge max]
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+    }
+    if {$driver eq "" || $worst <= $clock_slew_limit} {
+        continue
+    }
+    set size [lsearch $clock_sizes [[$driver getMaster] getName]]
+    if {$size < 0 || $size == [llength $clock_sizes] - 1} {
+        utl::warn FLW 100 [format "clock net %s has a %.1f ps edge and a driver that cannot grow" [$net getName] \
+            [expr {$worst * 1e12}]]
+        continue
+    }
+    replace_cell [$driver getName] [lindex $clock_sizes [expr {$size + 1}]]
+    incr upsized
+    utl::info FLW 101 [format "upsized %s for a %.1f ps edge on %s" [$driver getName] [expr {$worst * 1e12}] \
+        [$net getName]]
+}
+utl::info FLW 102 "upsized $upsized clock buffers"
+
+# Repair slew, setup and hold on the extracted wires. The shift mode's hold misses sit on the scan inputs, whose
+# shift budgets only the shift constraints give.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 90
+read_constraints $::env(SHIFT_SDC)
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_utilization 90
+read_constraints $::env(SDC)
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_utilization 90
+repair_design -slew_margin 10 -cap_margin 10
+report_worst_slack -max
+report_worst_slack -min
+
+# Legalize the new and resized cells around the others, which stay where they are
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Rip up the wires of every net whose pins changed or moved
+set ripped 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr ripped
+    }
+}
+utl::info FLW 103 "routing $ripped changed nets again"
+global_route -end_incremental
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# Route the changed nets. A pin left without an access point (DRT-1231) stops the router on nets that were not
+# touched, so in that case every wire is ripped up and routed again along the guides.
+set drc_report $reports.drc.rpt
+if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+    utl::warn FLW 104 "detailed route stopped ($message), routing every net again"
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $drc_report -verbose 1
+}
+
+# Count the router's remaining violations
+set violations 0
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $channel
+}
+utl::info FLW 105 "$violations routing violations"
+
+# Fill, check, stream and extract
+source [file dirname [info script]]/final_layout.tcl

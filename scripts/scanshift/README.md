@@ -20,8 +20,8 @@ make scanshift-bad
 
 | Variable | Default | Meaning |
 | --- | --- | --- |
-| `SCANSHIFT_SLICE_DB` | `build/rop_slice/6_final.odb` | Slice database, also read for the slices of the top |
-| `SCANSHIFT_TOP_DB` | `build/rop_top/6_final.odb` | Top database |
+| `SCANSHIFT_SLICE_DB` | `build/rop_slice/7_eco.odb` | Slice database, also read for the slices of the top |
+| `SCANSHIFT_TOP_DB` | `build/rop_top/7_eco.odb` | Top database |
 | `SCANSHIFT_SLICE_SIM` | `icarus` | Simulator of the slice (`icarus` or `verilator`) |
 | `SCANSHIFT_TOP_SIM` | `verilator` | Simulator of the top |
 | `SCANSHIFT_BAD` | empty | Bad input applied to the netlist copy (`cut` or `short`) |
