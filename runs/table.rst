@@ -29,7 +29,10 @@ cell area without macros. Every figure rests on the abstract SRAM models and is 
    18,rop_slice,"post-route repair, second route, GDS",-78.9,"-27,684",+13.2,0,0,,r08_grant_loop_and_first_top
    T1,rop_top (trial),"detailed route, GDS (views of slice stage 4_cts)",-12.8,-19,+3.1,0,0,,r08_grant_loop_and_first_top
    19,rop_top,"clock tree, repair (views of slice run 17)",-8.3,-108,-56.4,not run,not run,,r08_grant_loop_and_first_top
+   20,rop_top,"detailed placement (blockages, stopped by DPL-0036)",not reached,,,not run,not run,,r09_top_strips_and_eco
+   21,rop_top,"global route, repair (strip rows cut, views of slice run 18)",+0.8,0,+20.0,0,not run,,r09_top_strips_and_eco
+   22,rop_slice,"timing ECO on run 18, GDS",-47.4,"-10,896",-25.4,0,0,,r09_top_strips_and_eco
 
 Rows 8, 9 and 11 are the figures that the README gave before record r08. In rows 10 and 11, WNS and
-hold are sign-off's, with propagated clocks and extracted parasitics. Rows 12 to 19 and T1 are the
+hold are sign-off's, with propagated clocks and extracted parasitics. Rows 12 to 22 and T1 are the
 flow's own reports, with propagated clocks from row 13 on and extracted wires from detailed route on.
