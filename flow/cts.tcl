@@ -149,8 +149,9 @@ repair_timing -hold -hold_margin 25 -setup_margin 0 -max_utilization 90 -max_buf
 report_worst_slack -max
 report_worst_slack -min
 
-# Legalize the repair
-detailed_placement
+# Legalize the repair. The top's repair buffers at the south ports may have to leave the crowded mouth of the
+# centre channel, whose rows end within the legalizer's default reach of 500 sites and 100 rows.
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -37,7 +37,7 @@ close $channel
 # Repair slew, capacitance and fanout on the routed wires
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $reports.congestion_design.rpt
 estimate_parasitics -global_routing
 
@@ -49,7 +49,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 90
 repair_timing -hold -hold_margin 20 -setup_margin 0 -max_utilization 90 -max_buffer_percent 40
 report_worst_slack -max
 report_worst_slack -min
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports.congestion_timing.rpt
 estimate_parasitics -global_routing
