@@ -150,7 +150,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Legalize the repair. The top's repair buffers at the south ports may have to leave the crowded mouth of the
-# centre channel, whose rows end within the legalizer's default reach of 500 sites and 100 rows.
+# centre channel by more than the legalizer's default reach of 500 sites and 100 rows, so the reach is given in um.
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
