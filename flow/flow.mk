@@ -33,6 +33,7 @@ rop_slice_SIGNAL_LAYERS := M2-M5
 rop_slice_CLOCK_LAYERS := M3-M5
 rop_slice_BLOCK_GDS :=
 rop_slice_POST_ROUTE_REPAIR := 1
+rop_slice_GRT_SETUP_REPAIR := 1
 
 # Top settings
 rop_top_SHORT := top
@@ -47,12 +48,15 @@ rop_top_SIGNAL_LAYERS := M2-M7
 rop_top_CLOCK_LAYERS := M4-M7
 rop_top_BLOCK_GDS := build/rop_slice/7_eco.gds
 rop_top_POST_ROUTE_REPAIR := 0
+# The top skips setup repair at global route: on the top of the ECO slice's views, its incremental reroute stopped
+# with GRT-0228 (an edge usage of 65535 at the die's south edge), and the setup misses there are left to the ECO
+rop_top_GRT_SETUP_REPAIR := 0
 
 # Session environment of a level
 level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC=$($(1)_SDC) SHIFT_SDC=$($(1)_SHIFT_SDC) \
     SCAN_CHAINS="$($(1)_SCAN_CHAINS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" BLOCK_LEFS="$($(1)_BLOCK_LEFS)" \
     SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) BLOCK_GDS="$($(1)_BLOCK_GDS)" \
-    POST_ROUTE_REPAIR=$($(1)_POST_ROUTE_REPAIR)
+    POST_ROUTE_REPAIR=$($(1)_POST_ROUTE_REPAIR) GRT_SETUP_REPAIR=$($(1)_GRT_SETUP_REPAIR)
 
 # Run one OpenROAD stage: level, script, log name, more environment
 run_openroad = mkdir -p build/$(1)/logs && $(4) $(call level_env,$(1)) $(TIMER) -o build/$(1)/logs/$(3).time \
@@ -120,7 +124,7 @@ build/rop_slice/views/rop_slice_%.lib: build/rop_slice/$(VIEW_STAGE).odb $(call 
 
 slice-abstract: $(rop_top_VIEWS) build/rop_slice/views/rop_slice_tt.lib
 
-# Pictures of the placed slice and the top floorplan
+# Pictures of the placed and routed levels and the top floorplan
 build/rop_slice/3_place.png: build/rop_slice/3_place.odb $(call src,flow/snapshot.py)
 	klayout -b -r flow/snapshot.py -rd design=build/rop_slice/3_place.def -rd blocks= -rd straps=M5 \
 	    -rd image=$@ -rd width=600 -rd height=600
@@ -133,7 +137,16 @@ build/rop_top/3_place.png: build/rop_top/3_place.odb $(call src,flow/snapshot.py
 	klayout -b -r flow/snapshot.py -rd design=build/rop_top/3_place.def -rd blocks=build/rop_slice/views/rop_slice.lef \
 	    -rd straps=none -rd image=$@ -rd width=900 -rd height=460
 
-pictures: build/rop_slice/3_place.png build/rop_top/2_floorplan.png build/rop_top/3_place.png
+build/rop_slice/7_eco.png: build/rop_slice/7_eco.odb $(call src,flow/snapshot.py)
+	klayout -b -r flow/snapshot.py -rd design=build/rop_slice/7_eco.def -rd blocks= -rd straps=M5 \
+	    -rd image=$@ -rd width=600 -rd height=600
+
+build/rop_top/7_eco.png: build/rop_top/7_eco.odb $(call src,flow/snapshot.py)
+	klayout -b -r flow/snapshot.py -rd design=build/rop_top/7_eco.def -rd blocks=build/rop_slice/views/rop_slice.lef \
+	    -rd straps=M8 -rd image=$@ -rd width=900 -rd height=460
+
+pictures: build/rop_slice/3_place.png build/rop_top/2_floorplan.png build/rop_top/3_place.png \
+    build/rop_slice/7_eco.png build/rop_top/7_eco.png
 
 # Floorplan and scan targets of the placed slice
 check-floorplan: build/rop_slice/3_place.odb $(call src,scripts/check_floorplan.tcl)

@@ -45,7 +45,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 90
+if {$::env(GRT_SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 90
+}
 repair_timing -hold -hold_margin 20 -setup_margin 0 -max_utilization 90 -max_buffer_percent 40
 report_worst_slack -max
 report_worst_slack -min
