@@ -104,3 +104,122 @@ upsized to ``BUFx16f`` and whose nets it then routed again. The same run also sh
 pending rows for the clocks and electrical checks named no item (``rop_slice:clocks:slew`` for
 items called ``slew/func/TT``), so they now end in ``/*``. Power and IR figures rest on the
 abstract SRAM models and are estimates.
+
+Top on the ECO slice's views
+----------------------------
+
+The top was built again from the slice views of the ECO stage (run 23). Its first clock tree
+stopped with DPL-0036 on one hold buffer at the south ports, beyond the legalizer's default reach,
+which is now given in um. The placement itself came out worse than run 21's, although only the
+views had changed:
+
+.. code-block:: text
+
+   3_place   worst slack max -153.54, tns max -324.26
+   4_cts     stalls_count[23]$_SDFF_PP0_/D  -137.94 (VIOLATED)
+             stalls_count[3]/QN -> OR5 -> OR5 -> 8 wire buffers -> OR5 -> 6 wire buffers -> OR3 -> ...
+
+The 32 bits of ``stalls_count`` lay in five places: the south ends of the west strip
+(x = 8 um) and the east strip (x = 490 um), the feet of the centre and east channels, and the
+spine. Pulled toward the south pins and kept out of the margin strips, the placer had spread the
+counter over the die's south corners. A fence (an ``odb`` region with a group of the 348
+register-block, counter and synchronizer flops) in the middle of the spine was tried in a scratch
+run, inclusive and then exclusive in the spine's south half. Global placement diverged both times
+(GPL-0305 and GPL-0307), with the region's overflow held at 1.48 and 1.12, so the fence was not
+kept.
+
+Setup repair at global route then stopped with an error in its first incremental reroute:
+
+.. code-block:: text
+
+   0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -264.024 | -126441.0 | -7975.9 | 111 | stalls_count\[23\]$_SDFF_PP0_/D
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (849, 26) usage=65535 limit=3300
+
+The top now skips setup repair at global route (``rop_top_GRT_SETUP_REPAIR``) and leaves its setup
+misses to the ECO stage, which repairs on extracted wires (run 24).
+
+Routed top and its sign-off
+---------------------------
+
+Run 24 took the top of run 23 through global route (hold repair only), detailed route with no
+violations in 18 minutes at 14 threads, the finish stage (fill and a GDS with the slice GDS merged)
+and the ECO stage, which rerouted 268 nets with no violations:
+
+.. csv-table::
+   :header: Top stage,Setup at SS (ps),Setup TNS (ps),Hold at FF (ps)
+
+   "global route, hold repair",-263.8,,+20.1
+   "detailed route, extracted",-172.7,"-4,241",-60.2
+   "timing ECO, extracted",-226.0,"-1,813",+6.9
+
+The ECO mended the hold misses and the scan enable's paths into the ``hclk`` snapshot registers,
+but the stalls counter's paths got 53 ps worse when their repaired nets were routed again.
+``make signoff-top`` ran the full ``signoff run`` on the ECO layout in both modes. Lines from its
+report:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 1085 s
+   PASS  routing      5 of 5 items passed, 449 s
+   PASS  electrical   13 of 13 items passed, 226 s
+   PASS  power        4 of 4 items passed, 630 s
+   FAIL  slack        29 of 30 items passed, 228 s
+         fail setup/func/SS: -0.22604 ns (at least 0), stall$_SDFF_PN0_/QN to stalls_count[23]$_SDFF_PP0_/D; 45 of 7661 endpoints miss
+   FAIL  clocks       11 of 16 items passed, 624 s
+         fail port_skew/func/SS/clk: 0.17254 ns (at most 0.0588), u_status_sync.held_fragments_q[9]$_DFFE_PP_/CLK at 0.7566, mean 0.584
+         fail slew/func/TT: 258.03 ps (at most 60), stalls_snapshot[14]$_SDFFE_PN0P_/CLK; 95 of 2287 pins over
+   FAIL  ir           0 of 2 items passed, 875 s
+         fail drop/VSS: 10.421 % (at most 2), 72.9 mV at wire6719 (193.212, 111.78)
+         fail drop/VDD: 4.9823 % (at most 2), 34.9 mV at g_slice[3].u_slice (426.66, 57.78)
+   FAIL  gatesim      0 of 24 items passed, 262 s
+         fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error: rop_release_fifo.sv:83: Assertion failed in
+              rop_tb.dut.u_g_slice[2].u_slice.u_release_queue.u_release_fifo.fifo_bounded
+   FAIL  structure    4 of 6 items passed   (26 constant outputs and 91 unread inputs not listed)
+   FAIL  crossings    1 of 2 items passed   (122 crossings with no [[crossing]] entry)
+
+The top's configuration had no ``[[allow]]`` or ``[[crossing]]`` entries, since no earlier run had
+reached these checks at the top. They now list the constant and unread ports that the interface
+specification names (``ahb_hreadyout``, ``ahb_hresp``, the wake lanes' slice bits, the undecoded
+address and size bits, the reserved fragment bits and the unwritable data bits) and the five
+crossing schemes of the register block. ``signoff run --only structure`` and ``--only crossings``
+on the same layout then passed (7 of 7 and 2 of 2 items).
+
+Every gate-level test stops at 1 ns. The top's reset synchronizer and its registered core reset are
+plain scan flops, which the simulation starts at random values, so for the first cycles the slices
+can see their reset released while their own state is random, and the release FIFO's
+``fifo_bounded`` assertion (``disable iff (!rst_n)``) fires. The slice's own gate-level simulation
+drives its reset from the bench and passes. The cure is a reset-seen qualifier on the slice
+assertions, an RTL change after freeze that was not made in this run.
+
+The IR figures rest on the abstract SRAM models and are estimates. VSS drops twice as far as VDD,
+at a top repair buffer in the spine, which points at the top grid's VSS connections; the cause was
+not read.
+
+Flat timing and scan shift
+--------------------------
+
+``make flat`` read both levels' final netlists and each slice copy's SPEF by ``-path`` (311,135
+leaf cells, every level annotated). Its first run lost the func session at FF to two sessions
+writing the same run-time Liberty copy; the copy now carries the session's process number, and that
+session was run again alone.
+
+.. csv-table::
+   :header: Session,Setup (ps),Setup endpoints,Hold (ps),Hold endpoints
+
+   func at SS,-226.0,"3,255",-28.6,69
+   shift at SS,"+5,279.0",0,-28.6,59
+   shift at FF,,,-31.2,"1,561"
+
+Flat setup shows the top's counter and the slices' own misses (402 in each copy). The clock report
+gives the late register clock arrival at SS by level:
+
+.. code-block:: text
+
+   clk    top                       2168     519.4     802.1     620.8     282.6
+   clk    g_slice[0].u_slice        3389     519.5     618.7     556.8      99.2
+   clk    g_slice[6].u_slice        3389     492.2     591.4     529.8      99.2
+   clk    all                      29280     492.2     802.1     569.2     309.9
+   hclk   top                        119     287.4     459.1     359.0     171.7
+
+``make scanshift-top`` traced and shifted all 35 chains of the final top, the slices' 32 chains
+among them, and passed in 608 s. ``make layout-report-top`` passed (channels 11.124 um).

@@ -32,7 +32,9 @@ cell area without macros. Every figure rests on the abstract SRAM models and is 
    20,rop_top,"detailed placement (blockages, stopped by DPL-0036)",not reached,,,not run,not run,,r09_top_strips_and_eco
    21,rop_top,"global route, repair (strip rows cut, views of slice run 18)",+0.8,0,+20.0,0,not run,,r09_top_strips_and_eco
    22,rop_slice,"timing ECO on run 18, GDS",-47.4,"-10,896",-25.4,0,0,,r09_top_strips_and_eco
+   23,rop_top,"clock tree, repair (views of slice run 22); global route stopped by GRT-0228",-137.9,"-1,300",+17.1,not run,not run,,r09_top_strips_and_eco
+   24,rop_top,"detailed route, timing ECO, GDS, sign-off",-226.0,"-1,813",+6.9,0,0,,r09_top_strips_and_eco
 
 Rows 8, 9 and 11 are the figures that the README gave before record r08. In rows 10 and 11, WNS and
-hold are sign-off's, with propagated clocks and extracted parasitics. Rows 12 to 22 and T1 are the
+hold are sign-off's, with propagated clocks and extracted parasitics. Rows 12 to 24 and T1 are the
 flow's own reports, with propagated clocks from row 13 on and extracted wires from detailed route on.

@@ -98,10 +98,10 @@ foreach vt {LVT SLVT RVT} {
                 set text [read $channel]
                 close $channel
                 regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-                set channel [open $copy.part w]
+                set channel [open $copy.[pid].part w]
                 puts -nonewline $channel $text
                 close $channel
-                file rename -force $copy.part $copy
+                file rename -force $copy.[pid].part $copy
             }
             set lib $copy
         }

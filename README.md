@@ -8,7 +8,7 @@ section covers any of its samples. It is built on ASAP7 at 850 MHz as eight iden
 release table) and a top level (`rop_top`) with the edge registers, dispatch, wake lanes and an
 AHB-Lite register block.
 
-![Routed slice](runs/pictures/rop_slice_routed.png)
+![Routed top with its eight slices](runs/pictures/rop_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and transfer rules are in
 [doc/interface.rst](doc/interface.rst), and the review table is
@@ -21,11 +21,12 @@ scoreboard queues' room, the slice's worst setup loop at global route (record
 `runs/r08_grant_loop_and_first_top.rst`). After freeze, an RTL change needs a reason from a report,
 a review or a failing test.
 
-The slice figures below come from the flow of commit de62378 on that RTL (runs 15 to 18 of the run
-table in [runs/table.rst](runs/table.rst)), the top's from the trial top of record r08 (run T1) and
-from run 19. Bench, coverage and mutation figures come from the CI run of commit e4fba5f (1,827 s
-from a fresh clone). Every timing figure rests on the abstract SRAM models
-(typical views, derated by 10%) and is an estimate.
+The slice figures below come from runs 18 and 22 of the run table in
+[runs/table.rst](runs/table.rst) (the flow of commit c4c7e67, record
+`runs/r09_top_strips_and_eco.rst`), the top's from runs 21 and 24 (the flow of commit 3c15d80). Bench, coverage and
+mutation figures come from the CI run of commit f4f3387 (2,096 s from a fresh clone). Every timing,
+power and IR figure rests on the abstract SRAM models (typical views, derated by 10%) and is an
+estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,17 +34,22 @@ from a fresh clone). Every timing figure rests on the abstract SRAM models
 | Slice cells at synthesis | about 23,000 (planned; limit 46,000) | 30,786 at `WQ_DEPTH` 32 | run 15 |
 | Top cells of its own at synthesis | about 15,000 (planned; limit 30,000) | 16,215 | run 19 |
 | Block cells | about 200,000 | 262,503 (8 x 30,786 + 16,215) | runs 15, 19 |
-| Slice outline | 52% utilization, near-square | core 101.466 x 101.520 um, die 105.786 x 105.840 um | run 15 |
+| Slice outline | 52% utilization, near-square | core 102.492 x 102.600 um, die 106.812 x 106.920 um | run 15 |
 | Slice utilization on the routed layout | 52% planned (own tolerance 5 points) | 58.6%, standard cells and macros over the core (open) | run 18 |
-| Top outline | two rows of four, channels at most 12 um | die 490.32 x 248.40 um, core 488.16 x 246.24 um, channels 10.854 um | run 9 |
+| Top outline | two rows of four, channels at most 12 um | die 495.504 x 250.560 um, core 493.344 x 248.400 um, channels 11.124 um | run 24 |
 | SLVT share | at most 35% of cells | slice 5.7% routed | run 18 |
-| Slice setup at SS, flow report after post-route repair | at least 0 | -0.0789 ns, TNS -27.7 ns (open) | run 18 |
-| Slice sign-off (`make signoff-slice`, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, routing, equivalence, gate-level bench, power, IR among them); slack, clocks and electrical fail (open) | run 18 |
-| Slice setup and hold at sign-off | at least 0 | setup -0.0789 ns at SS, hold -0.0248 ns (one input-port path) | run 18 |
-| Slice static IR drop | at most 1.0% | 0.62% (estimate), 42.7 mW | run 18 |
+| Slice sign-off (`make signoff-slice`, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, routing, equivalence, gate-level bench, power, IR among them); slack, clocks and electrical fail (open) | run 22 |
+| Slice setup and hold at sign-off | at least 0 | setup -0.0474 ns at SS (402 endpoints), hold -0.0254 ns at FF (156 endpoints) | run 22 |
+| Slice slew, capacitance, clock slew | sign-off limits | 44 pins over 0.32 ns at SS, one pin at 27.3 fF, clock slew 72.7 ps at TT against 60 (open) | run 22 |
+| Slice static IR drop | at most 1.0% | 0.62% (estimate), 42.7 mW | run 22 |
 | Slice scan chains, shift simulation | every chain shifts | 4 chains of 844, 843, 844 and 843 flops pass | run 18 |
-| Top clock tree | balanced against the slice views | mean register arrival 681.2 ps at SS, hold -0.0564 ns at FF after repair (open) | run 19 |
-| Top routing, GDS, sign-off, flat timing | sign-off limits | not reached on the frozen RTL (open) | |
+| Top clock tree | balanced against the slice views | mean register arrival 584.0 ps at SS on the final layout | run 24 |
+| Top routing and GDS | no overflow, no violations | global route 0 overflow (run 21), detailed route and ECO 0 violations, GDS with the slice GDS merged | run 24 |
+| Top sign-off (`make signoff-top`, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, IR and gate-level simulation fail; DRC, LVS, routing, equivalence, power and timing of the rest pass (open, see run record r09) | run 24 |
+| Top setup and hold at sign-off | at least 0 | setup -0.226 ns at SS (45 endpoints, the stalls counter), hold met | run 24 |
+| Top static IR drop | at most 2.0% | VSS 10.42%, VDD 4.98% (estimates, open) | run 24 |
+| Top scan chains, shift simulation | every chain shifts | 35 chains pass (`make scanshift-top`, 608 s) | run 24 |
+| Flat timing, both levels (`make flat`) | at least 0 | setup -226.0 ps at SS (3,255 endpoints), hold -28.6 ps at SS and -31.2 ps at FF in shift (open) | run 24 |
 | `FIGURE fragments_per_cycle` | at least 8.0 | 8.0 | bench run `workload` |
 | Stall rate, overlapping coverage | follows the depth | 0.563 | bench run `overlap` |
 | Intake to wake, release to wake | at most 8 and 7 cycles | 7 and 6, exact | bench run `latency` |
@@ -52,25 +58,24 @@ from a fresh clone). Every timing figure rests on the abstract SRAM models
 
 Closed: the RTL of both levels at full size and frozen, the reference model and the bench, the
 mutation and coverage checks at both levels (in CI), the Murphi models, synthesis, scan swap and
-stitching, floorplans, power grids and placement of both levels. The slice is routed with no
-violations to a GDS on the frozen RTL (`make slice-final`), its views for the top are written by make
-from a routed stage, one session a corner, and its scan chains shift in simulation. A trial top,
-built from views of an earlier slice stage, was routed with no violations to a GDS (record r08).
+stitching, floorplans, power grids, placement, clock trees, global and detailed routing and a GDS at
+both levels, the slice views for the top (one session a corner, from the ECO layout), a timing ECO
+stage on the finished layout at both levels, and a full `signoff run` at both levels in both modes.
+Both levels' scan chains shift in simulation, and flat timing has run across the hierarchy.
 
-Open: the slice's setup (-78.9 ps at SS), slew, capacitance, clock slew, port skew and hold misses
-that its sign-off run lists; the slice's utilization against the plan; the top's clock tree (its
-registers are clocked 681 ps after the root at SS and hold repair left -56.4 ps), global and
-detailed routing, GDS and sign-off on the frozen RTL; flat timing across the hierarchy, the clock
-report and the top's scan-shift simulation, which need the routed top; a run of `make signoff` from a
-clean checkout and its run time; and the parity ECO. The design is not signed off. `signoff/pending`
-lists the open items with their figures.
+Open: the slice's setup (-47.4 ps at SS), hold (-25.4 ps at FF), slew, capacitance and clock slew
+misses; the slice's utilization against the plan; the top's setup miss on the stalls counter, which
+placement spreads over the die's south corners; the top's port skew, clock slew and IR drop; the
+top's gate-level simulations, which stop on a slice assertion before the core reset reaches the
+slices; a run of `make signoff` from a clean checkout and its run time (not run; the stage times of runs
+15 to 24 add up to about four and a half hours); and the parity ECO. The design is not signed off.
+`signoff/pending` lists the open items with their figures.
 
 Own checks outside CI, run by `make signoff`: `make layout-report` (utilization, channels and
 threshold-voltage mix; it fails on the slice's utilization), `make xcheck` (a four-state Icarus run
 of `rop_top` in which no control output may be unknown after reset), `make scanshift-slice` and
 `make scanshift-top`, and `make flat` (flat OpenSTA timing and the clock report). Each was seen to
-fail on a bad input. The flat timing and the top's shift simulation have run only on stand-in
-inputs so far.
+fail on a bad input.
 
 ## Tools
 
@@ -96,6 +101,7 @@ The flow uses the tools installed on the machine and the ASAP7 platform under `$
 | `make slice-place`, `make top-place` | a level through detailed placement, checkpoints in `build/LEVEL/` |
 | `make slice-abstract` | the slice's LEF and Liberty views for the top |
 | `make slice-final`, `make top-final` | a level through clock tree, routing and fill to `build/LEVEL/6_final.gds` (the slice also with post-route repair) |
+| `make slice-eco`, `make top-eco` | the timing ECO on the finished layout to `build/LEVEL/7_eco.gds`, the layout that sign-off reads |
 | `make signoff` | both layouts and the slice views from a clean checkout, then `signoff run` at both levels and the own checks below, continuing past a failed step |
 | `make signoff-slice`, `make signoff-top` | the full `signoff run` of one level on its layout as it stands |
 | `make flat` | flat timing of `rop_top` with every slice copy in OpenSTA, func and shift at SS and FF, and the clock report by level |
@@ -103,7 +109,7 @@ The flow uses the tools installed on the machine and the ASAP7 platform under `$
 | `make layout-report` | utilization, channels and threshold-voltage mix of both routed levels |
 | `make xcheck` | the four-state reset check of `rop_top` in Icarus |
 | `make check-floorplan` | the placed slice against the floorplan and scan targets |
-| `make pictures` | pictures of the placed slice and the top |
+| `make pictures` | pictures of the placed and routed levels |
 | `make model` | the two Murphi models (about six minutes) |
 
 `.ci/run` calls `make test`. A stage is redone when the content of one of its sources changes, so a
