@@ -154,11 +154,13 @@ and the ECO stage, which rerouted 268 nets with no violations:
 
 The ECO mended the hold misses and the scan enable's paths into the ``hclk`` snapshot registers,
 but the stalls counter's paths got 53 ps worse when their repaired nets were routed again.
-``make signoff-top`` ran the full ``signoff run`` on the ECO layout in both modes. Lines from its
-report:
+``make signoff-top`` ran the full ``signoff run`` on the ECO layout in both modes in 54 minutes,
+most of it in DRC. Lines from its report:
 
 .. code-block:: text
 
+   PASS  drc          3 of 3 items passed, 3228 s   (260 of the die's 1,300 windows)
+   PASS  mutants      2 of 2 items passed, 1769 s
    PASS  lvs          7 of 7 items passed, 1085 s
    PASS  routing      5 of 5 items passed, 449 s
    PASS  electrical   13 of 13 items passed, 226 s
@@ -176,6 +178,14 @@ report:
               rop_tb.dut.u_g_slice[2].u_slice.u_release_queue.u_release_fifo.fifo_bounded
    FAIL  structure    4 of 6 items passed   (26 constant outputs and 91 unread inputs not listed)
    FAIL  crossings    1 of 2 items passed   (122 crossings with no [[crossing]] entry)
+   FAIL  levels       0 of 1 items passed   (build/signoff/rop_slice/report.json says FAIL)
+   SIGNOFF FAIL rop_top (not signed off): 22 passed; failed: gatesim, structure, crossings, ir, slack, clocks, levels, record
+
+DRC passed on the windows that it drew. Its note counts 128,069 markers in 18 rules that stock
+blocks break too, which it does not judge. Most of them are via-width rules (``V7.M8.AUX.2``,
+``V4.M5.AUX.2``, ``V6.M7.AUX.2``), which the top grid's stacked vias would explain; where they lie
+was not read. Power is 351.8 mW at TT on the
+workload, an estimate.
 
 The top's configuration had no ``[[allow]]`` or ``[[crossing]]`` entries, since no earlier run had
 reached these checks at the top. They now list the constant and unread ports that the interface
@@ -184,16 +194,19 @@ address and size bits, the reserved fragment bits and the unwritable data bits) 
 crossing schemes of the register block. ``signoff run --only structure`` and ``--only crossings``
 on the same layout then passed (7 of 7 and 2 of 2 items).
 
-Every gate-level test stops at 1 ns. The top's reset synchronizer and its registered core reset are
+Every gate-level test, on the synthesized and on the final netlist, stops at 1 ns. The top's reset synchronizer and its registered core reset are
 plain scan flops, which the simulation starts at random values, so for the first cycles the slices
 can see their reset released while their own state is random, and the release FIFO's
 ``fifo_bounded`` assertion (``disable iff (!rst_n)``) fires. The slice's own gate-level simulation
 drives its reset from the bench and passes. The cure is a reset-seen qualifier on the slice
 assertions, an RTL change after freeze that was not made in this run.
 
-The IR figures rest on the abstract SRAM models and are estimates. VSS drops twice as far as VDD,
-at a top repair buffer in the spine, which points at the top grid's VSS connections; the cause was
-not read.
+The IR figures rest on the abstract SRAM models and are estimates. Read from sign-off's voltage
+tables, 307 instances drop more than 14 mV on VSS, nearly all of them cells in the spine between
+x = 100 and 350 um (worst 72.9 mV), while only eight do on VDD. The slices' own supply pins drop 22
+to 35 mV on both nets, the south row more than the north row. That points at spine VSS rails that
+reach the mesh through too few connections and at a mesh that is short for the slices' current.
+Neither was checked, and the grid was not changed in this run.
 
 Flat timing and scan shift
 --------------------------
@@ -207,6 +220,7 @@ session was run again alone.
    :header: Session,Setup (ps),Setup endpoints,Hold (ps),Hold endpoints
 
    func at SS,-226.0,"3,255",-28.6,69
+   func at FF,,,-31.2,"1,571"
    shift at SS,"+5,279.0",0,-28.6,59
    shift at FF,,,-31.2,"1,561"
 

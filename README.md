@@ -23,8 +23,8 @@ a review or a failing test.
 
 The slice figures below come from runs 18 and 22 of the run table in
 [runs/table.rst](runs/table.rst) (the flow of commit c4c7e67, record
-`runs/r09_top_strips_and_eco.rst`), the top's from runs 21 and 24 (the flow of commit 3c15d80). Bench, coverage and
-mutation figures come from the CI run of commit f4f3387 (2,096 s from a fresh clone). Every timing,
+`runs/r09_top_strips_and_eco.rst`), the top's from runs 21 and 24 (the flow of commit 3c15d80).
+Bench, coverage and mutation figures come from the CI run of commit f4f3387 (2,096 s from a fresh clone). Every timing,
 power and IR figure rests on the abstract SRAM models (typical views, derated by 10%) and is an
 estimate.
 
@@ -35,21 +35,21 @@ estimate.
 | Top cells of its own at synthesis | about 15,000 (planned; limit 30,000) | 16,215 | run 19 |
 | Block cells | about 200,000 | 262,503 (8 x 30,786 + 16,215) | runs 15, 19 |
 | Slice outline | 52% utilization, near-square | core 102.492 x 102.600 um, die 106.812 x 106.920 um | run 15 |
-| Slice utilization on the routed layout | 52% planned (own tolerance 5 points) | 58.6%, standard cells and macros over the core (open) | run 18 |
+| Slice utilization on the routed layout | 52% planned (own tolerance 5 points) | 58.6%, standard cells and macros over the core (open) | run 22 |
 | Top outline | two rows of four, channels at most 12 um | die 495.504 x 250.560 um, core 493.344 x 248.400 um, channels 11.124 um | run 24 |
-| SLVT share | at most 35% of cells | slice 5.7% routed | run 18 |
+| SLVT share | at most 35% of cells | slice 5.8%, top 1.3% on the final layouts | runs 22, 24 |
 | Slice sign-off (`make signoff-slice`, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, routing, equivalence, gate-level bench, power, IR among them); slack, clocks and electrical fail (open) | run 22 |
 | Slice setup and hold at sign-off | at least 0 | setup -0.0474 ns at SS (402 endpoints), hold -0.0254 ns at FF (156 endpoints) | run 22 |
 | Slice slew, capacitance, clock slew | sign-off limits | 44 pins over 0.32 ns at SS, one pin at 27.3 fF, clock slew 72.7 ps at TT against 60 (open) | run 22 |
 | Slice static IR drop | at most 1.0% | 0.62% (estimate), 42.7 mW | run 22 |
-| Slice scan chains, shift simulation | every chain shifts | 4 chains of 844, 843, 844 and 843 flops pass | run 18 |
+| Slice scan chains, shift simulation | every chain shifts | 4 chains of 844, 843, 844 and 843 flops pass | run 22 |
 | Top clock tree | balanced against the slice views | mean register arrival 584.0 ps at SS on the final layout | run 24 |
 | Top routing and GDS | no overflow, no violations | global route 0 overflow (run 21), detailed route and ECO 0 violations, GDS with the slice GDS merged | run 24 |
-| Top sign-off (`make signoff-top`, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, IR and gate-level simulation fail; DRC, LVS, routing, equivalence, power and timing of the rest pass (open, see run record r09) | run 24 |
-| Top setup and hold at sign-off | at least 0 | setup -0.226 ns at SS (45 endpoints, the stalls counter), hold met | run 24 |
+| Top sign-off (`make signoff-top`, func and shift) | SIGNOFF PASS | SIGNOFF FAIL in 54 min: 22 checks pass (DRC, LVS, routing, equivalence, electrical, mutants, power 351.8 mW among them); slack, clocks, IR, gate-level simulation and levels fail, and structure and crossings passed alone once the configuration listed the ports and crossings (open, record r09) | run 24 |
+| Top setup and hold at sign-off | at least 0 | setup -0.226 ns at SS (45 endpoints, the stalls counter), hold +0.0048 ns | run 24 |
 | Top static IR drop | at most 2.0% | VSS 10.42%, VDD 4.98% (estimates, open) | run 24 |
 | Top scan chains, shift simulation | every chain shifts | 35 chains pass (`make scanshift-top`, 608 s) | run 24 |
-| Flat timing, both levels (`make flat`) | at least 0 | setup -226.0 ps at SS (3,255 endpoints), hold -28.6 ps at SS and -31.2 ps at FF in shift (open) | run 24 |
+| Flat timing, both levels (`make flat`) | at least 0 | setup -226.0 ps at SS (3,255 endpoints), hold -28.6 ps at SS and -31.2 ps at FF (open) | run 24 |
 | `FIGURE fragments_per_cycle` | at least 8.0 | 8.0 | bench run `workload` |
 | Stall rate, overlapping coverage | follows the depth | 0.563 | bench run `overlap` |
 | Intake to wake, release to wake | at most 8 and 7 cycles | 7 and 6, exact | bench run `latency` |
