@@ -24,7 +24,7 @@ a review or a failing test.
 The slice figures below come from runs 18 and 22 of the run table in
 [runs/table.rst](runs/table.rst) (the flow of commit c4c7e67, record
 `runs/r09_top_strips_and_eco.rst`), the top's from runs 21 and 24 (the flow of commit 3c15d80).
-Bench, coverage and mutation figures come from the CI run of commit f4f3387 (2,096 s from a fresh clone). Every timing,
+Bench, coverage and mutation figures come from the CI run of commit dcd2bbb (2,589 s from a fresh clone). Every timing,
 power and IR figure rests on the abstract SRAM models (typical views, derated by 10%) and is an
 estimate.
 
