@@ -873,6 +873,12 @@ module rop_tb;
     note($sformatf("%s: counters FRAGMENTS %0d STALLS %0d WAITED %0d checked", what, fragments, stalls, got));
   endtask
 
+  // Keep the design's assertions off until the core reset has reached every slice, because the state before the
+  // first reset is arbitrary
+  initial begin
+    $assertoff;
+  end
+
   // Release both resets and wait for frag_ready
   task automatic start_up();
     free_all_ids();
@@ -881,6 +887,7 @@ module rop_tb;
     hresetn <= 1'b1;
     wait_cycles(12);
     #(period_ns * 0.31);
+    $asserton;
     rst_n = 1'b1;
     for (int i = 0; i < 400 && !frag_ready[0]; i++) begin
       @(cycle_done);
