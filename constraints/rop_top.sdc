@@ -76,3 +76,7 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# scan_en is timed against clk, but it also enables the hclk chain's flops. The tester holds it for a full hclk
+# cycle around each change, so its bound into hclk is one hclk cycle rather than the core cycle above.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]

@@ -382,6 +382,11 @@ cross them and the clock trunk's buffers. The margin strips under the south row 
 row have no rows except at the mouth of the centre channel. Logic that the placer had put at the
 south pins crowded that mouth, and global route overflowed there.
 
+The register block's flops are seeded in the spine at the mouth of the centre channel and are held
+there through global placement. Without the seeds, the bus pins at the south edge drew the block and
+its counters into the south strip and the channels, and the stall counter's carry chain crossed the
+die.
+
 .. csv-table:: Top outline estimate
    :header: Dimension,Make-up
    :widths: 50 50
@@ -500,6 +505,11 @@ The slices use M1 to M5 for signals and supply alike. Their grid ends in M5 stra
 slice's supply pins and also cross the SRAMs' M4 supply stripes. The top routes signals on M2 to
 M7, joins the slices' M5 straps with its own M6 straps, and ties those through M7 to an M8 and M9
 mesh fed at its M9 pins.
+
+The top's M5 straps reach over the first row beside each slice, whose rails were otherwise fed only
+from the channels 107 um apart. The slice's abstract gives each of its supply straps in pieces of 5.4 um, the top's M6
+pitch, because the top's drop analysis joins a block's current to the middle of each pin shape. With
+whole straps, each slice's current entered the top's grid at a single row of crossings.
 
 The static IR drop limit of 3% per rail is shared between the levels, because their drops add.
 

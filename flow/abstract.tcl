@@ -34,5 +34,54 @@ if {[info exists ::env(VIEW_CORNER)]} {
     write_timing_model -library_name rop_slice_$::env(VIEW_CORNER) -cell_name rop_slice \
         $build_dir/views/rop_slice_$::env(VIEW_CORNER).lib
 } else {
-    write_abstract_lef -bloat_occupied_layers $build_dir/views/rop_slice.lef
+    write_abstract_lef -bloat_occupied_layers $build_dir/views/rop_slice.lef.full
+
+    # Give each supply strap of the pins in pieces of 5.4 um, the top's M6 pitch, that overlap by 0.6 um. The
+    # top's drop analysis joins a block's current to the middle of each pin shape, so with whole straps it fed each
+    # slice's 60 mA through one row of crossings, where the slice draws it over its full height.
+    set piece 5400
+    set overlap 600
+    set channel [open $build_dir/views/rop_slice.lef.full]
+    set lines [split [read $channel] \n]
+    close $channel
+    set out {}
+    set pin ""
+    set layer ""
+    set split 0
+    foreach line $lines {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+            set pin ""
+        } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+        }
+        if {$pin in {VDD VSS} && $layer eq "M5"
+            && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+            set low [expr {round($y0 * 1000)}]
+            set high [expr {round($y1 * 1000)}]
+            set count [expr {max(1, round(double($high - $low) / $piece))}]
+            for {set index 0} {$index < $count} {incr index} {
+                set from [expr {$low + ($high - $low) * $index / $count}]
+                set to [expr {$low + ($high - $low) * ($index + 1) / $count}]
+                if {$index > 0} {
+                    set from [expr {$from - $overlap / 2}]
+                }
+                if {$index < $count - 1} {
+                    set to [expr {$to + $overlap / 2}]
+                }
+                lappend out [format "%sRECT  %s %.3f %s %.3f ;" $indent $x0 [expr {$from / 1000.0}] $x1 [expr {$to / 1000.0}]]
+            }
+            incr split
+            continue
+        }
+        lappend out $line
+    }
+    if {!$split} {
+        utl::error FLW 60 "no M5 supply strap found in the abstract"
+    }
+    set channel [open $build_dir/views/rop_slice.lef w]
+    puts $channel [join $out \n]
+    close $channel
+    utl::info FLW 61 "wrote $split supply straps of the abstract in pieces"
 }

@@ -2,11 +2,80 @@
 source [file dirname [info script]]/setup.tcl
 open_stage $build_dir/2_floorplan.odb
 
-# Place for timing and routability
-global_placement -density 0.62 -timing_driven -routability_driven
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Seed the register block's flops in the spine at the centre channel's mouth, and hold them there through global
+# placement. Drawn by the bus pins at the south edge, the placer had spread the block and its counters along the
+# south strip, so that the stall counter's carry chain crossed the die.
+set seeded {}
+if {$design eq "rop_top"} {
+    set channel [open $report_dir/floorplan.txt]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] >= 2} {
+            set size([lindex $line 0]) [lrange $line 1 end]
+        }
+    }
+    close $channel
+    lassign $size(slice_um) slice_width slice_height
+    set spine_middle [expr {$size(south_margin_um) + $slice_height + $size(spine_um) / 2}]
+    set centre_channel [expr {$size(west_strip_um) + $size(column_pitch_um) + $slice_width + $size(channel_um) / 2}]
+
+    set register_block {^(u_ahb_regs|u_status_sync|u_counters)\.|^(stalls|fragments|waited)_(count|snapshot)\[|^(stall|control|status_set|status_init_done|id_rule_event|repeat_event)(\[|\$)}
+    set flops {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [regexp $register_block $name]} {
+            if {![regexp {\[(\d+)\]} $name -> bit]} {
+                set bit 0
+            }
+            lappend flops [list $bit $name $inst]
+        }
+    }
+    set flops [lsort -dictionary -index 1 $flops]
+    set flops [lsort -integer -index 0 $flops]
+
+    # Every third row of a band 24 um tall, at a pitch of 2.5 um
+    set band_low [expr {round(($spine_middle - 12) * $dbu)}]
+    set band_high [expr {round(($spine_middle + 12) * $dbu)}]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $band_low && [$box yMax] <= $band_high && [$box xMin] < $centre_channel * $dbu
+            && [$box xMax] > $centre_channel * $dbu} {
+            lappend rows [list [$box yMin] $row]
+        }
+    }
+    set rows [lsort -integer -index 0 $rows]
+    set seed_rows {}
+    foreach entry $rows index [lsearch -all $rows *] {
+        if {$index % 3 == 1} {
+            lappend seed_rows [lindex $entry 1]
+        }
+    }
+    set per_row [expr {int(ceil(double([llength $flops]) / [llength $seed_rows]))}]
+    set pitch [expr {round(2.5 * $dbu)}]
+    set first_x [expr {round($centre_channel * $dbu - ($per_row - 1) * $pitch / 2.0)}]
+    foreach entry $flops index [lsearch -all $flops *] {
+        set row [lindex $seed_rows [expr {$index / $per_row}]]
+        set site_width [[$row getSite] getWidth]
+        lassign [$row getOrigin] origin_x origin_y
+        set x [expr {$first_x + ($index % $per_row) * $pitch}]
+        set x [expr {$origin_x + ($x - $origin_x) / $site_width * $site_width}]
+        set inst [lindex $entry 2]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $origin_y
+        $inst setPlacementStatus FIRM
+        lappend seeded $inst
+    }
+    utl::info FLW 55 "seeded [llength $seeded] register block flops in [llength $seed_rows] rows at the centre channel"
+}
+
+# Place for timing and routability
+global_placement -density 0.62 -timing_driven -routability_driven
+foreach inst $seeded {
+    $inst setPlacementStatus PLACED
+}
 
 # Trace a clock pin back through clock gates and buffers to its port
 proc clock_port {iterm} {

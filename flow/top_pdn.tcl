@@ -27,8 +27,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join each slice's M5 supply straps from the M6 straps above
-define_pdn_grid -name slice -macro -cells rop_slice -halo {1.08 0.54}
+# Join each slice's M5 supply straps from the M6 straps above. The halo's depth of one row lets the top's M5 straps
+# cross the rails of the first row beside a slice, whose rails had been fed only from the channels 107 um apart
+define_pdn_grid -name slice -macro -cells rop_slice -halo {1.08 0.27}
 add_pdn_connect -grid slice -layers {M5 M6}
 
 pdngen
