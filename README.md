@@ -23,7 +23,8 @@ a review or a failing test.
 
 The slice figures below come from runs 18 and 22 of the run table in
 [runs/table.rst](runs/table.rst) (the flow of commit c4c7e67, record
-`runs/r09_top_strips_and_eco.rst`), the top's from runs 21 and 24 (the flow of commit 3c15d80).
+`runs/r09_top_strips_and_eco.rst`), the top's from run 25 (the flow of commit a28d38e, record
+`runs/r10_top_register_block_and_grid.rst`).
 Bench, coverage and mutation figures come from the CI run of commit dcd2bbb (2,589 s from a fresh clone). Every timing,
 power and IR figure rests on the abstract SRAM models (typical views, derated by 10%) and is an
 estimate.
@@ -43,13 +44,14 @@ estimate.
 | Slice slew, capacitance, clock slew | sign-off limits | 44 pins over 0.32 ns at SS, one pin at 27.3 fF, clock slew 72.7 ps at TT against 60 (open) | run 22 |
 | Slice static IR drop | at most 1.0% | 0.62% (estimate), 42.7 mW | run 22 |
 | Slice scan chains, shift simulation | every chain shifts | 4 chains of 844, 843, 844 and 843 flops pass | run 22 |
-| Top clock tree | balanced against the slice views | mean register arrival 584.0 ps at SS on the final layout | run 24 |
-| Top routing and GDS | no overflow, no violations | global route 0 overflow (run 21), detailed route and ECO 0 violations, GDS with the slice GDS merged | run 24 |
-| Top sign-off (`make signoff-top`, func and shift) | SIGNOFF PASS | SIGNOFF FAIL in 54 min: 22 checks pass (DRC, LVS, routing, equivalence, electrical, mutants, power 351.8 mW among them); slack, clocks, IR, gate-level simulation and levels fail, and structure and crossings passed alone once the configuration listed the ports and crossings (open, record r09) | run 24 |
-| Top setup and hold at sign-off | at least 0 | setup -0.226 ns at SS (45 endpoints, the stalls counter), hold +0.0048 ns | run 24 |
-| Top static IR drop | at most 2.0% | VSS 10.42%, VDD 4.98% (estimates, open) | run 24 |
-| Top scan chains, shift simulation | every chain shifts | 35 chains pass (`make scanshift-top`, 608 s) | run 24 |
-| Flat timing, both levels (`make flat`) | at least 0 | setup -226.0 ps at SS (3,255 endpoints), hold -28.6 ps at SS and -31.2 ps at FF (open) | run 24 |
+| Top clock tree | balanced against the slice views | mean register arrival 590.0 ps at SS on the final layout | run 25 |
+| Top routing and GDS | no overflow, no violations | global route 0 overflow, detailed route and ECO 0 violations, GDS with the slice GDS merged | run 25 |
+| Top sign-off (`make signoff-top`, func and shift) | SIGNOFF PASS | SIGNOFF FAIL in 51 min: 25 checks pass (DRC, LVS, routing, equivalence, gate-level simulation, IR, power 351.6 mW among them); hold, port skew and clock slew fail, and levels fails on the slice's report (open) | run 25 |
+| Top setup and hold at sign-off | at least 0 | setup +0.001 ns at SS, hold -0.0026 ns at FF (9 endpoints, open) | run 25 |
+| Top port skew and clock slew | 0.0588 ns, 60 ps | 0.0858 ns at SS (191 of 2,168 port registers), 86.0 ps at TT on one pin (open) | run 25 |
+| Top static IR drop | at most 2.0% | 0.64%, 4.47 mV (estimate) | run 25 |
+| Top scan chains, shift simulation | every chain shifts | 35 chains pass (`make scanshift-top`, 779 s) | run 25 |
+| Flat timing, both levels (`make flat`) | at least 0 | setup -59.1 ps at SS (3,227 endpoints), hold -47.9 ps at SS and -31.4 ps at FF (open) | run 25 |
 | `FIGURE fragments_per_cycle` | at least 8.0 | 8.0 | bench run `workload` |
 | Stall rate, overlapping coverage | follows the depth | 0.563 | bench run `overlap` |
 | Intake to wake, release to wake | at most 8 and 7 cycles | 7 and 6, exact | bench run `latency` |
@@ -61,15 +63,17 @@ mutation and coverage checks at both levels (in CI), the Murphi models, synthesi
 stitching, floorplans, power grids, placement, clock trees, global and detailed routing and a GDS at
 both levels, the slice views for the top (one session a corner, from the ECO layout), a timing ECO
 stage on the finished layout at both levels, and a full `signoff run` at both levels in both modes.
-Both levels' scan chains shift in simulation, and flat timing has run across the hierarchy.
+Both levels' scan chains shift in simulation, and flat timing has run across the hierarchy. At the
+top, setup, IR drop, DRC, LVS and the gate-level simulations pass at sign-off.
 
 Open: the slice's setup (-47.4 ps at SS), hold (-25.4 ps at FF), slew, capacitance and clock slew
-misses; the slice's utilization against the plan; the top's setup miss on the stalls counter, which
-placement spreads over the die's south corners; the top's port skew, clock slew and IR drop; the
-top's gate-level simulations, which stop on a slice assertion before the core reset reaches the
-slices; a run of `make signoff` from a clean checkout and its run time (not run; the stage times of runs
-15 to 24 add up to about four and a half hours); and the parity ECO. The design is not signed off.
-`signoff/pending` lists the open items with their figures.
+misses; the slice's utilization against the plan; the top's hold miss (-2.6 ps at FF on 9
+endpoints), port skew at the west strip's intake registers and one slow clock pin; flat timing,
+where the top's tree also clocks the slice copies at means from 486 to 573 ps; a completed run of
+`make signoff` from a clean checkout and its run time (a run of commit c10c938 from a fresh clone
+had built both levels to the top's ECO stage in about four and a quarter hours when this README was
+written, beside other runs); and the parity ECO. The design is not signed off. `signoff/pending`
+lists the open items with their figures.
 
 Own checks outside CI, run by `make signoff`: `make layout-report` (utilization, channels and
 threshold-voltage mix; it fails on the slice's utilization), `make xcheck` (a four-state Icarus run
