@@ -25,7 +25,7 @@ The slice figures below come from runs 18 and 22 of the run table in
 [runs/table.rst](runs/table.rst) (the flow of commit c4c7e67, record
 `runs/r09_top_strips_and_eco.rst`), the top's from run 25 (the flow of commit a28d38e, record
 `runs/r10_top_register_block_and_grid.rst`).
-Bench, coverage and mutation figures come from the CI run of commit dcd2bbb (2,589 s from a fresh clone). Every timing,
+Bench, coverage and mutation figures come from the CI run of commit a810bb1 (2,654 s from a fresh clone). Every timing,
 power and IR figure rests on the abstract SRAM models (typical views, derated by 10%) and is an
 estimate.
 
@@ -72,7 +72,10 @@ endpoints), port skew at the west strip's intake registers and one slow clock pi
 where the top's tree also clocks the slice copies at means from 486 to 573 ps; a completed run of
 `make signoff` from a clean checkout and its run time (a run of commit c10c938 from a fresh clone
 had built both levels to the top's ECO stage in about four and a quarter hours when this README was
-written, beside other runs); and the parity ECO. The design is not signed off. `signoff/pending`
+written, beside other runs); and the parity ECO. That clean run, at a fixed 8 threads, gave a
+better slice than the cached runs 18 and 22, which ran at mixed thread counts: at sign-off, setup
+-16.9 ps at SS (167 endpoints), hold -14.4 ps at FF (4 endpoints), 8 slew pins at SS and no
+capacitance miss. The slice figures in the table are still those of run 22. The design is not signed off. `signoff/pending`
 lists the open items with their figures.
 
 Own checks outside CI, run by `make signoff`: `make layout-report` (utilization, channels and
