@@ -27,10 +27,13 @@ foreach pin [all_registers -clock_pins] {
 }
 utl::info FLW 70 "took [llength $macro_clock_pins] SRAM clock pins off the clock net"
 
-# Build the tree
+# Build the tree. At the top, the tree builder's default macro clusters of up to four sinks over 214 um hung pairs
+# of slices a column apart from one buffer, and the eight slice clock pins spread over 88 ps at SS (estimated). In
+# clusters of two within 60 um, which pairs each column's north and south slice, they spread over 50 ps.
 repair_clock_inverters
+set macro_clusters [expr {$design eq "rop_top" ? {-macro_clustering_size 2 -macro_clustering_max_diameter 60} : {}}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$macro_clusters
 
 # Find the leaf buffers of the free-running register tree: buffers that drive register clock pins and that reach
 # the clock port through buffers alone, never through a clock gate
@@ -119,6 +122,125 @@ dict for {macro pins} $macros {
 # Legalize the tree buffers
 detailed_placement
 estimate_parasitics -placement
+
+# Balance the top's register tree around its mean arrival. The tree builder left the leaves in the crowded west of
+# the spine later than the rest, and the registers spread over 164 ps at SS (estimated), which broke the port
+# registers' window and hold between neighbours. In each round, a leaf buffer whose registers come later than the
+# mean by more than the step is upsized, or else the nearest buffer above it that can still grow (once a round), or
+# else it is hung one level higher on its parent's input net (one leaf a net a round, so that the upper net's load
+# grows slowly). A leaf whose registers come earlier by more than the step gets a delay buffer ahead of it. Arrivals
+# are read at SS on the estimated wires, at register clock pins only (the tree builder balances the slices against
+# their views), and each round is legalized and estimated again. Five rounds took the spread to 68 ps.
+proc register_arrivals {clock corner} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $found $clock $corner]} {
+            dict set arrivals $iterm [dict get $found $clock $corner]
+        }
+    }
+    return $arrivals
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+if {$design eq "rop_top"} {
+    set balance_step 20e-12
+    set delay_cell BUFx4_ASAP7_75t_L
+    set buffer_sizes {BUFx4 BUFx8 BUFx12 BUFx12f BUFx16f}
+    set added 0
+    foreach round {1 2 3 4 5} {
+        report_worst_slack -max
+        set arrivals [register_arrivals clk ss]
+        set total 0.0
+        dict for {iterm time} $arrivals {
+            set total [expr {$total + $time}]
+        }
+        set mean [expr {$total / [dict size $arrivals]}]
+        set sums {}
+        dict for {iterm time} $arrivals {
+            set driver [net_driver [$iterm getNet]]
+            if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+                dict lappend sums $driver $time
+            }
+        }
+        set raise {}
+        set upper_nets {}
+        set grown_this_round {}
+        set upsized 0
+        set delay {}
+        set spread_low 1
+        set spread_high -1
+        dict for {leaf times} $sums {
+            set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+            set spread_low [expr {min($spread_low, $offset)}]
+            set spread_high [expr {max($spread_high, $offset)}]
+            if {$offset > $balance_step} {
+                # The leaf or, once it is at the largest size, the nearest buffer above it that can still grow
+                set buffer $leaf
+                set grown 0
+                while {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
+                    if {![dict exists $grown_this_round $buffer]} {
+                        regexp {^(BUFx[0-9a-z]+)_(ASAP7_75t_\w+)$} [[$buffer getMaster] getName] -> size flavour
+                        set step [lsearch $buffer_sizes $size]
+                        if {$step >= 0 && $step < [llength $buffer_sizes] - 1} {
+                            replace_cell [$buffer getName] [lindex $buffer_sizes [expr {$step + 1}]]_$flavour
+                            dict set grown_this_round $buffer 1
+                            incr upsized
+                            set grown 1
+                            break
+                        }
+                    } else {
+                        set grown 1
+                        break
+                    }
+                    set buffer [net_driver [[$buffer findITerm A] getNet]]
+                }
+                if {$grown} {
+                    continue
+                }
+                set parent [net_driver [[$leaf findITerm A] getNet]]
+                if {$parent ne "" && [string match BUF* [[$parent getMaster] getName]]} {
+                    set upper [[$parent findITerm A] getNet]
+                    if {![dict exists $upper_nets $upper]} {
+                        dict set upper_nets $upper 1
+                        lappend raise [list $leaf $upper]
+                    }
+                }
+            } elseif {$offset < -$balance_step} {
+                lappend delay $leaf
+            }
+        }
+        foreach entry $raise {
+            lassign $entry leaf upper
+            set input [$leaf findITerm A]
+            $input disconnect
+            $input connect $upper
+        }
+        estimate_parasitics -placement
+        foreach leaf $delay {
+            lassign [$leaf getLocation] x y
+            insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$leaf getName]/A] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clkbal_$added -net_name clkbalnet_$added
+            [[$leaf findITerm A] getNet] setSigType CLOCK
+            incr added
+        }
+        utl::info FLW 72 [format "balance round %d: mean %.1f ps, leaves from %.1f to %.1f ps about it, %d upsized, %d raised, %d delayed" \
+            $round [expr {$mean * 1e12}] [expr {$spread_low * 1e12}] [expr {$spread_high * 1e12}] $upsized [llength $raise] [llength $delay]]
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
 
 # Read the constraints again now that the tree is built, so that the port budgets count from its mean arrival
 set ::clock_tree_built 1

@@ -88,7 +88,11 @@ read_constraints $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_utilization 90
 read_constraints $::env(SDC)
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_utilization 90
-repair_design -slew_margin 10 -cap_margin 10
+# Repair the slews of the hold buffers. On a layout that an earlier round changed, this repair can stop on a net
+# whose global route misses one of its pins (RSZ-0074); the repairs above then stand and the round goes on.
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+    utl::warn FLW 106 "slew repair after hold repair stopped: $message"
+}
 report_worst_slack -max
 report_worst_slack -min
 

@@ -180,10 +180,15 @@ build/$(1)/6_final.odb build/$(1)/6_final.gds &: build/$(1)/5_route.odb $($(1)_B
     $(call src,flow/finish.tcl flow/final_layout.tcl)
 	$$(call run_openroad,$(1),finish,6_final)
 
-# Timing ECO on the extracted wires of the finished layout
-build/$(1)/7_eco.odb build/$(1)/7_eco.gds &: build/$(1)/6_final.odb $($(1)_BLOCK_GDS) \
+# Timing ECO on the extracted wires of the finished layout, in two rounds. The first round's repairs are timed on
+# estimated wires for the nets that it touches, so the second round starts from the first one's extracted wires.
+build/$(1)/6_eco.odb build/$(1)/6_eco.gds &: build/$(1)/6_final.odb $($(1)_BLOCK_GDS) \
     $(call src,flow/eco.tcl flow/final_layout.tcl)
-	$$(call run_openroad,$(1),eco,7_eco,ECO_INPUT=6_final ECO_STAGE=7_eco)
+	$$(call run_openroad,$(1),eco,6_eco,ECO_INPUT=6_final ECO_STAGE=6_eco)
+
+build/$(1)/7_eco.odb build/$(1)/7_eco.gds &: build/$(1)/6_eco.odb $($(1)_BLOCK_GDS) \
+    $(call src,flow/eco.tcl flow/final_layout.tcl)
+	$$(call run_openroad,$(1),eco,7_eco,ECO_INPUT=6_eco ECO_STAGE=7_eco)
 
 $($(1)_SHORT)-cts: build/$(1)/4_cts.odb
 $($(1)_SHORT)-grt: build/$(1)/5_1_grt.odb
