@@ -108,7 +108,7 @@ The flow uses the tools installed on the machine and the ASAP7 platform under `$
 | `make slice-place`, `make top-place` | a level through detailed placement, checkpoints in `build/LEVEL/` |
 | `make slice-abstract` | the slice's LEF and Liberty views for the top |
 | `make slice-final`, `make top-final` | a level through clock tree, routing and fill to `build/LEVEL/6_final.gds` (the slice also with post-route repair) |
-| `make slice-eco`, `make top-eco` | the timing ECO on the finished layout to `build/LEVEL/7_eco.gds`, the layout that sign-off reads |
+| `make slice-eco`, `make top-eco` | the timing ECO on the finished layout in two rounds (`6_eco`, then `7_eco` from the first round's extracted wires) to `build/LEVEL/7_eco.gds`, the layout that sign-off reads |
 | `make signoff` | both layouts and the slice views from a clean checkout, then `signoff run` at both levels and the own checks below, continuing past a failed step |
 | `make signoff-slice`, `make signoff-top` | the full `signoff run` of one level on its layout as it stands |
 | `make flat` | flat timing of `rop_top` with every slice copy in OpenSTA, func and shift at SS and FF, and the clock report by level |
