@@ -21,11 +21,13 @@ scoreboard queues' room, the slice's worst setup loop at global route (record
 `runs/r08_grant_loop_and_first_top.rst`). After freeze, an RTL change needs a reason from a report,
 a review or a failing test.
 
-The slice figures below come from runs 18 and 22 of the run table in
-[runs/table.rst](runs/table.rst) (the flow of commit c4c7e67, record
-`runs/r09_top_strips_and_eco.rst`), the top's from run 25 (the flow of commit a28d38e, record
-`runs/r10_top_register_block_and_grid.rst`).
-Bench, coverage and mutation figures come from the CI run of commit a810bb1 (2,654 s from a fresh clone). Every timing,
+The slice figures below come from run 26 of the run table in [runs/table.rst](runs/table.rst),
+the top's from run 27, both with the flow of commit 0f76e70 (record
+`runs/r11_balanced_top_tree_and_two_eco_rounds.rst`). The slice's stages up to its first ECO round
+were built from a fresh clone of commit c10c938 at a fixed 8 threads. The later changes to those
+stages' scripts (global placement and the clock tree) act on the top alone, and the ECO's change
+acts only where a slew repair stops, which the first round did not meet. Bench, coverage and mutation figures come from the CI run of commit 15152bf
+(1,924 s from a fresh clone). Every timing,
 power and IR figure rests on the abstract SRAM models (typical views, derated by 10%) and is an
 estimate.
 
@@ -36,22 +38,22 @@ estimate.
 | Top cells of its own at synthesis | about 15,000 (planned; limit 30,000) | 16,215 | run 19 |
 | Block cells | about 200,000 | 262,503 (8 x 30,786 + 16,215) | runs 15, 19 |
 | Slice outline | 52% utilization, near-square | core 102.492 x 102.600 um, die 106.812 x 106.920 um | run 15 |
-| Slice utilization on the routed layout | 52% planned (own tolerance 5 points) | 58.6%, standard cells and macros over the core (open) | run 22 |
+| Slice utilization on the routed layout | 52% planned (own tolerance 5 points) | 58.1%, standard cells and macros over the core (open) | run 26 |
 | Top outline | two rows of four, channels at most 12 um | die 495.504 x 250.560 um, core 493.344 x 248.400 um, channels 11.124 um | run 24 |
-| SLVT share | at most 35% of cells | slice 5.8%, top 1.3% on the final layouts | runs 22, 24 |
-| Slice sign-off (`make signoff-slice`, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, routing, equivalence, gate-level bench, power, IR among them); slack, clocks and electrical fail (open) | run 22 |
-| Slice setup and hold at sign-off | at least 0 | setup -0.0474 ns at SS (402 endpoints), hold -0.0254 ns at FF (156 endpoints) | run 22 |
-| Slice slew, capacitance, clock slew | sign-off limits | 44 pins over 0.32 ns at SS, one pin at 27.3 fF, clock slew 72.7 ps at TT against 60 (open) | run 22 |
-| Slice static IR drop | at most 1.0% | 0.62% (estimate), 42.7 mW | run 22 |
-| Slice scan chains, shift simulation | every chain shifts | 4 chains of 844, 843, 844 and 843 flops pass | run 22 |
-| Top clock tree | balanced against the slice views | mean register arrival 590.0 ps at SS on the final layout | run 25 |
-| Top routing and GDS | no overflow, no violations | global route 0 overflow, detailed route and ECO 0 violations, GDS with the slice GDS merged | run 25 |
-| Top sign-off (`make signoff-top`, func and shift) | SIGNOFF PASS | SIGNOFF FAIL in 51 min: 25 checks pass (DRC, LVS, routing, equivalence, gate-level simulation, IR, power 351.6 mW among them); hold, port skew and clock slew fail, and levels fails on the slice's report (open) | run 25 |
-| Top setup and hold at sign-off | at least 0 | setup +0.001 ns at SS, hold -0.0026 ns at FF (9 endpoints, open) | run 25 |
-| Top port skew and clock slew | 0.0588 ns, 60 ps | 0.0858 ns at SS (191 of 2,168 port registers), 86.0 ps at TT on one pin (open) | run 25 |
-| Top static IR drop | at most 2.0% | 0.64%, 4.47 mV (estimate) | run 25 |
-| Top scan chains, shift simulation | every chain shifts | 35 chains pass (`make scanshift-top`, 779 s) | run 25 |
-| Flat timing, both levels (`make flat`) | at least 0 | setup -59.1 ps at SS (3,227 endpoints), hold -47.9 ps at SS and -31.4 ps at FF (open) | run 25 |
+| SLVT share | at most 35% of cells | slice 4.6%, top 0.7% on the final layouts | runs 26, 27 |
+| Slice sign-off (`make signoff-slice`, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, routing, equivalence, gate-level bench, power, IR among them); slack and electrical fail, clocks open | run 26 |
+| Slice setup and hold at sign-off | at least 0 | setup -0.0212 ns at SS (one endpoint, the `scan_in[0]` port into an SI pin; open), hold +0.0007 ns at FF | run 26 |
+| Slice slew, capacitance, clock slew | sign-off limits | 7 pins over 0.32 ns at SS (worst 0.394 ns; open), capacitance passes, clock slew 66.4 ps at TT against 60 on 14 pins (open) | run 26 |
+| Slice static IR drop | at most 1.0% | 0.62%, 4.36 mV (estimate), 42.7 mW | run 26 |
+| Slice scan chains, shift simulation | every chain shifts | 4 chains of 844, 843, 844 and 843 flops pass (135 s) | run 26 |
+| Top clock tree | balanced against the slice views | mean register arrival 574.3 ps at SS on the final layout, clock skew 0.0655 ns at sign-off; the registers spread over 62.9 ps in the flat clock report (150.5 ps in run 25) | run 27 |
+| Top routing and GDS | no overflow, no violations | global route 0 overflow, detailed route and both ECO rounds 0 violations, GDS with the slice GDS merged | run 27 |
+| Top sign-off (`make signoff-top`, func and shift) | SIGNOFF PASS | SIGNOFF FAIL in 47 min: 26 checks pass (DRC, LVS, routing, electrical, equivalence, gate-level simulation, IR, power 351.6 mW among them); one clock pin's slew fails, and levels is open on the slice's report | run 27 |
+| Top setup and hold at sign-off | at least 0 | setup +0.0027 ns at SS, hold +0.0067 ns at FF | run 27 |
+| Top port skew and clock slew | 0.0588 ns, 60 ps | 0.0461 ns; 153.9 ps at TT on one pin, the core reset synchronizer's first stage (open) | run 27 |
+| Top static IR drop | at most 2.0% | 0.76%, 5.32 mV (estimate) | run 27 |
+| Top scan chains, shift simulation | every chain shifts | 35 chains pass (`make scanshift-top`, 634 s) | run 27 |
+| Flat timing, both levels (`make flat`) | at least 0 | setup -25.8 ps at SS (7 endpoints, all wake outputs), hold -42.7 ps at SS (253 endpoints) and -29.5 ps at FF (272), worst at edge registers behind input ports (open) | runs 26, 27 |
 | `FIGURE fragments_per_cycle` | at least 8.0 | 8.0 | bench run `workload` |
 | Stall rate, overlapping coverage | follows the depth | 0.563 | bench run `overlap` |
 | Intake to wake, release to wake | at most 8 and 7 cycles | 7 and 6, exact | bench run `latency` |
@@ -62,21 +64,20 @@ Closed: the RTL of both levels at full size and frozen, the reference model and 
 mutation and coverage checks at both levels (in CI), the Murphi models, synthesis, scan swap and
 stitching, floorplans, power grids, placement, clock trees, global and detailed routing and a GDS at
 both levels, the slice views for the top (one session a corner, from the ECO layout), a timing ECO
-stage on the finished layout at both levels, and a full `signoff run` at both levels in both modes.
-Both levels' scan chains shift in simulation, and flat timing has run across the hierarchy. At the
-top, setup, IR drop, DRC, LVS and the gate-level simulations pass at sign-off.
+in two rounds on the finished layout at both levels, and a full `signoff run` at both levels in both
+modes. Both levels' scan chains shift in simulation, and flat timing has run across the hierarchy.
+At the top, setup, hold, port skew, electrical, IR drop, DRC, LVS and the gate-level simulations pass
+at sign-off. At the slice, hold, capacitance, IR drop, DRC, LVS and the gate-level bench pass.
 
-Open: the slice's setup (-47.4 ps at SS), hold (-25.4 ps at FF), slew, capacitance and clock slew
-misses; the slice's utilization against the plan; the top's hold miss (-2.6 ps at FF on 9
-endpoints), port skew at the west strip's intake registers and one slow clock pin; flat timing,
-where the top's tree also clocks the slice copies at means from 486 to 573 ps; a completed run of
-`make signoff` from a clean checkout and its run time (a run of commit c10c938 from a fresh clone
-had built both levels to the top's ECO stage in about four and a quarter hours when this README was
-written, beside other runs); and the parity ECO. That clean run, at a fixed 8 threads, gave a
-better slice than the cached runs 18 and 22, which ran at mixed thread counts: at sign-off, setup
--16.9 ps at SS (167 endpoints), hold -14.4 ps at FF (4 endpoints), 8 slew pins at SS and no
-capacitance miss. The slice figures in the table are still those of run 22. The design is not signed off. `signoff/pending`
-lists the open items with their figures.
+Open: the slice's setup miss (-21.2 ps at one endpoint), 7 slew pins and clock slew (66.4 ps on
+14 pins); the slice's utilization against the plan; at the top, one clock pin at 153.9 ps, the core
+reset synchronizer's first stage, which sits at the south edge and is clocked straight from a
+level-4 net in the spine; flat timing, whose misses lie at ports budgeted from a mean over both
+levels; a completed run of `make signoff` from a clean checkout and its run time (not run this
+time; an estimate from the stage times of the clean run of commit c10c938, which reached the top's
+ECO in about 4 h 17 min beside other runs, and of runs 26 and 27 puts it at over six hours at 8
+threads with two ECO rounds at each level); and the parity ECO. The design is not signed off.
+`signoff/pending` lists the open items with their figures.
 
 Own checks outside CI, run by `make signoff`: `make layout-report` (utilization, channels and
 threshold-voltage mix; it fails on the slice's utilization), `make xcheck` (a four-state Icarus run
