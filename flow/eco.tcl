@@ -41,6 +41,44 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# At the top, give each register whose clock pin lies more than 60 um from its clock net's driver a buffer of its
+# own beside it. The core reset synchronizer's first stage sits at the south edge beside rst_n, and the tree
+# clocked it straight from a level-4 net in the spine, 120 um away, at a 154 ps edge at TT (run 27).
+if {$design eq "rop_top"} {
+    set far_limit [expr {60 * [$block getDbUnitsPerMicron]}]
+    set far 0
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set net [$iterm getNet]
+        if {[[$inst getMaster] isBlock] || $net eq "NULL"} {
+            continue
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lassign [$driver getLocation] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+            set dbu [$block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clkfar_$far -net_name clkfarnet_$far
+            [$iterm getNet] setSigType CLOCK
+            utl::info FLW 107 [format "buffered the clock pin of %s, %.1f um from %s" [$inst getName] \
+                [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [$driver getName]]
+            incr far
+        }
+    }
+    utl::info FLW 108 "buffered $far far register clock pins"
+}
+
 # Upsize each clock buffer whose sinks see an edge slower than 58 ps at SS. Clock edges here run about 5% slower at
 # SS than at TT, where the limit of 60 ps is read.
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

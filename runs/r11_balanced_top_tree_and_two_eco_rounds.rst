@@ -143,5 +143,37 @@ The one clock pin over the slew limit at the top is the core reset synchronizer'
 which sits at the south edge beside ``rst_n`` (y = 3.2 um) and is clocked straight from a level-4
 net in the spine (y = 122.9 um), with no leaf buffer between.
 
-Not done: a buffer on that pin's long clock branch (an ECO on the routed top), the slice's one
-setup endpoint and slew pins, and any change to the slice's clock gates.
+Far clock pin, run 28
+---------------------
+
+At the top, the ECO now gives each register whose clock pin lies more than 60 um from its clock
+net's driver a buffer of its own beside it (``flow/eco.tcl``; the slice is left as it was). Run 28
+is run 27 again from its finished layout through both ECO rounds:
+
+.. code-block:: text
+
+   [INFO FLW-0107] buffered the clock pin of u_reset_control.u_rst_sync.first_stage$_DFF_P_, 121.9 um from clkbuf_4_14__f_clk_regs
+   [INFO FLW-0108] buffered 1 far register clock pins
+   [INFO FLW-0103] routing 256 changed nets again      (first round, 1,470 s)
+   [INFO FLW-0108] buffered 0 far register clock pins
+   [INFO FLW-0103] routing 24 changed nets again       (second round, 1,235 s)
+   7_eco (extracted)     func ss max +5.5 ps, func ff min +10.4 ps
+
+``make signoff-top`` on run 28 ran in 49 minutes:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed   (setup at SS +0.004585 ns, hold at FF +0.010425 ns)
+   FAIL  clocks       16 of 17 items passed
+         fail pending/slew/*: nothing fails under the pending row rop_top:clocks:slew/*: remove the row
+   PASS  ir           2 of 2 items passed, 980 s      (0.76%, 5.29 mV)
+   PASS  lvs          7 of 7 items passed, 1225 s
+   PASS  drc          3 of 3 items passed, 2924 s
+   SIGNOFF FAIL rop_top (not signed off): 27 passed; failed: clocks; open: levels, record
+
+The clock slew row is taken out of ``signoff/pending``. Every check of the top's own passes; levels
+and record stay open on the slice's report. ``make scanshift-top`` passed all 35 chains (725 s).
+``make flat`` on runs 26 and 28 gave setup -23.8 ps at SS (7 wake outputs), hold -41.3 ps at SS
+(236 endpoints) and -18.7 ps at FF (242), and a register spread at the top of 62.4 ps.
+
+Not done: the slice's one setup endpoint and slew pins, and any change to the slice's clock gates.
