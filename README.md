@@ -22,8 +22,8 @@ scoreboard queues' room, the slice's worst setup loop at global route (record
 a review or a failing test.
 
 The slice figures below come from run 26 of the run table in [runs/table.rst](runs/table.rst),
-the top's from run 28 (run 27 again through a changed ECO), with the flow of the commit that
-records run 28 (record
+the top's from run 28 (run 27 again through a changed ECO), with the flow of commit ce5cd8b
+(record
 `runs/r11_balanced_top_tree_and_two_eco_rounds.rst`). The slice's stages up to its first ECO round
 were built from a fresh clone of commit c10c938 at a fixed 8 threads. The later changes to those
 stages' scripts (global placement and the clock tree) act on the top alone, and the ECO's change
