@@ -33,6 +33,17 @@ if {[info exists ::env(VIEW_CORNER)]} {
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name rop_slice_$::env(VIEW_CORNER) -cell_name rop_slice \
         $build_dir/views/rop_slice_$::env(VIEW_CORNER).lib
+
+    # The mean clock latency of the slice's registers from its clock port, for the top's tree to line the slices'
+    # registers up with its own
+    set latency [mean_clock_arrival clk $::env(VIEW_CORNER)]
+    if {!($latency > 0)} {
+        utl::error FLW 62 "no clock latency measured in the slice"
+    }
+    set channel [open $build_dir/views/rop_slice_$::env(VIEW_CORNER).latency w]
+    puts $channel [format "clk %.1f" $latency]
+    close $channel
+    utl::info FLW 63 [format "mean register clock latency %.1f ps at %s" $latency $::env(VIEW_CORNER)]
 } else {
     write_abstract_lef -bloat_occupied_layers $build_dir/views/rop_slice.lef.full
 

@@ -242,6 +242,68 @@ if {$design eq "rop_top"} {
     }
 }
 
+# Line the slices' registers up with the top's. The tree builder clocks each slice early by the insertion delay of
+# its view, but the balancing rounds above move the top's registers, and on the final layouts of runs 26 and 28 the
+# slice copies' registers came 46 to 102 ps before the top's at SS, so that the ports' budgets, which count from
+# the mean arrival of all registers in flat timing, missed at the top's edge registers. While a slice's registers
+# (its clock pin's arrival and the slice's own mean latency from its view) come earlier than the top's mean by more
+# than the step, a delay buffer goes in ahead of its clock pin, one a slice a round.
+if {[info exists ::env(BLOCK_LATENCY)] && $::env(BLOCK_LATENCY) ne ""} {
+    set channel [open $::env(BLOCK_LATENCY)]
+    set line [string trim [read $channel]]
+    close $channel
+    if {![regexp {^clk ([0-9.]+)$} $line -> block_latency]} {
+        utl::error FLW 73 "unparsed slice latency '$line' in $::env(BLOCK_LATENCY)"
+    }
+    set block_latency [expr {$block_latency * 1e-12}]
+    set align_step 10e-12
+    set align_cell BUFx4_ASAP7_75t_L
+    set aligned 0
+    foreach round {1 2 3 4 5 6 7 8} {
+        sta::worst_slack_cmd max
+        set arrivals [register_arrivals clk ss]
+        set total 0.0
+        dict for {iterm time} $arrivals {
+            set total [expr {$total + $time}]
+        }
+        set mean [expr {$total / [dict size $arrivals]}]
+        set delayed 0
+        set gaps {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "rop_slice"} {
+                continue
+            }
+            set iterm [$inst findITerm clk]
+            set pin [get_pins [$inst getName]/clk]
+            set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+            if {![dict exists $found clk ss]} {
+                utl::error FLW 74 "no clock arrival at [get_full_name $pin]"
+            }
+            set gap [expr {$mean - [dict get $found clk ss] - $block_latency}]
+            lappend gaps [expr {$gap * 1e12}]
+            if {$gap > $align_step} {
+                lassign [$iterm getAvgXY] found_xy x y
+                insert_buffer -buffer_cell $align_cell -load_pins $pin \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name clkalign_$aligned -net_name clkalignnet_$aligned
+                [$iterm getNet] setSigType CLOCK
+                incr aligned
+                incr delayed
+            }
+        }
+        if {![llength $gaps]} {
+            utl::error FLW 76 "no slice clock pin found to line up"
+        }
+        utl::info FLW 75 [format "slice alignment round %d: top mean %.1f ps, slices from %.1f to %.1f ps before it, %d delayed" \
+            $round [expr {$mean * 1e12}] [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps] $delayed]
+        if {!$delayed} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+
 # Read the constraints again now that the tree is built, so that the port budgets count from its mean arrival
 set ::clock_tree_built 1
 read_constraints $::env(SDC)

@@ -80,17 +80,29 @@ if {$design eq "rop_top"} {
 }
 
 # Upsize each clock buffer whose sinks see an edge slower than 58 ps at SS. Clock edges here run about 5% slower at
-# SS than at TT, where the limit of 60 ps is read.
+# SS than at TT, where the limit of 60 ps is read. A leaf buffer at the largest size whose registers lie more than
+# 5 um from it on average is moved to their centre instead: the leaf of one of bank 3's write-queue slot gates sat
+# 17 um west of its 15 registers, which saw 66.4 ps at TT from a BUFx16f through the wire alone (its own output
+# edge was 7.9 ps).
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_slew_limit 58e-12
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    dict set register_clock_pins [sta::sta_to_db_pin $pin] 1
+}
 sta::worst_slack_cmd max
 set upsized 0
+set moved 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
     set driver ""
     set worst 0
+    set leaf 1
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
@@ -100,37 +112,113 @@ foreach net [$block getNets] {
                 set slew [[lindex [$pin vertices] 0] slew $edge max]
                 set worst [expr {max($worst, $slew)}]
             }
+            if {![dict exists $register_clock_pins $iterm]} {
+                set leaf 0
+            }
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr loads
         }
     }
     if {$driver eq "" || $worst <= $clock_slew_limit} {
         continue
     }
     set size [lsearch $clock_sizes [[$driver getMaster] getName]]
-    if {$size < 0 || $size == [llength $clock_sizes] - 1} {
-        utl::warn FLW 100 [format "clock net %s has a %.1f ps edge and a driver that cannot grow" [$net getName] \
-            [expr {$worst * 1e12}]]
+    if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
+        replace_cell [$driver getName] [lindex $clock_sizes [expr {$size + 1}]]
+        incr upsized
+        utl::info FLW 101 [format "upsized %s for a %.1f ps edge on %s" [$driver getName] [expr {$worst * 1e12}] \
+            [$net getName]]
         continue
     }
-    replace_cell [$driver getName] [lindex $clock_sizes [expr {$size + 1}]]
-    incr upsized
-    utl::info FLW 101 [format "upsized %s for a %.1f ps edge on %s" [$driver getName] [expr {$worst * 1e12}] \
-        [$net getName]]
+    set dbu [$block getDbUnitsPerMicron]
+    if {$size >= 0 && $leaf && $loads} {
+        set centre_x [expr {round($sum_x / $loads)}]
+        set centre_y [expr {round($sum_y / $loads)}]
+        lassign [$driver getLocation] x y
+        set distance [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]
+        if {$distance > 5} {
+            set master [$driver getMaster]
+            $driver setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+            incr moved
+            utl::info FLW 110 [format "moved %s %.1f um to the centre of its registers for a %.1f ps edge on %s" \
+                [$driver getName] $distance [expr {$worst * 1e12}] [$net getName]]
+            continue
+        }
+    }
+    utl::warn FLW 100 [format "clock net %s has a %.1f ps edge and a driver that cannot grow" [$net getName] \
+        [expr {$worst * 1e12}]]
 }
+utl::info FLW 111 "moved $moved leaf clock buffers"
 utl::info FLW 102 "upsized $upsized clock buffers"
 
-# Repair slew, setup and hold on the extracted wires. The shift mode's hold misses sit on the scan inputs, whose
-# shift budgets only the shift constraints give.
+# Repair slew, setup and hold on the extracted wires. Hold is repaired in the functional mode first, where setup
+# guards each hold buffer, and then in the shift mode with a smaller margin, since the shift mode's 10 ns period
+# guards no functional setup. With the shift repair first at 10 ps, its first round on the slice buffered the scan
+# input path into u_release_queue.lane_index[28] (8.3 ps of hold), and the slice's one setup miss at sign-off in
+# run 26 was a scan input path of that kind (scan_in[0] into its first flop, -21.2 ps). Each mode's constraints
+# are read over the other's, so the shift mode's case analysis stays once it is read. The functional hold repair
+# keeps the setup repair's margin: with none, the slice's second round put a hold buffer on the trunk of the scan
+# enable's tree, and three clock gates' test enables missed setup by up to 6.5 ps at sign-off. The setup repair
+# removes no buffers: on the slice's second round, with the buffers that drive long nets below in place, its
+# buffer removal stopped the session with a segmentation fault (Resizer::stitchTrees).
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 90
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 90 -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -setup_margin 10 -max_utilization 90
 read_constraints $::env(SHIFT_SDC)
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_utilization 90
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_utilization 90
 read_constraints $::env(SDC)
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_utilization 90
 # Repair the slews of the hold buffers. On a layout that an earlier round changed, this repair can stop on a net
-# whose global route misses one of its pins (RSZ-0074); the repairs above then stand and the round goes on.
+# whose global route misses one of its pins (RSZ-0074), and in the slice's second round of run 26 that left 7 pins
+# over the slew limit at SS. The repair then runs again on wires estimated from the placement, which needs no
+# global route; the repairs above stand either way.
 if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
-    utl::warn FLW 106 "slew repair after hold repair stopped: $message"
+    utl::warn FLW 106 "slew repair after hold repair stopped: $message; repairing again on wires estimated from the placement"
+    estimate_parasitics -placement
+    if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+        utl::warn FLW 109 "slew repair on estimated wires stopped too: $message"
+    }
 }
+
+# Drive each net that still has an edge over 90% of the slew limit at its loads from a BUFx12 beside its driver.
+# The resizer cannot buffer these long nets across the SRAMs (RSZ-0075): in run 26 and again after the changes
+# above, an AND5x1 drove four gates 36 um east (0.394 ns at SS), two INVx2 drove one gate 68 um west each, and a
+# NOR2x1 a buffer 48 um east, and those 7 pins failed the slew limit at sign-off.
+set strong_cell BUFx12_ASAP7_75t_L
+set strong_limit [expr {0.9 * 320e-12}]
+set strong 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+        continue
+    }
+    set driver ""
+    set load_pins {}
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            lappend load_pins $pin
+            foreach edge {rise fall} {
+                set worst [expr {max($worst, [[lindex [$pin vertices] 0] slew $edge max])}]
+            }
+        }
+    }
+    if {$driver eq "" || ![llength $load_pins] || $worst <= $strong_limit || [[$driver getMaster] isBlock]} {
+        continue
+    }
+    lassign [$driver getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $strong_cell -load_pins $load_pins \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name slewdrv_$strong -net_name slewdrvnet_$strong
+    utl::info FLW 112 [format "drove %s from a %s beside %s for a %.1f ps edge at its loads" [$net getName] \
+        $strong_cell [$driver getName] [expr {$worst * 1e12}]]
+    incr strong
+}
+utl::info FLW 113 "drove $strong nets from a buffer beside their driver"
 report_worst_slack -max
 report_worst_slack -min
 

@@ -43,7 +43,9 @@ rop_top_BLACKBOXES := rop_slice
 rop_top_SCAN_CHAINS := clk {32 33} hclk {34}
 rop_top_BLOCK_LIBS := build/rop_slice/views/rop_slice_%corner%.lib
 rop_top_BLOCK_LEFS := build/rop_slice/views/rop_slice.lef
-rop_top_VIEWS := build/rop_slice/views/rop_slice.lef build/rop_slice/views/rop_slice_ss.lib build/rop_slice/views/rop_slice_ff.lib
+rop_top_VIEWS := build/rop_slice/views/rop_slice.lef build/rop_slice/views/rop_slice_ss.lib build/rop_slice/views/rop_slice_ff.lib \
+    build/rop_slice/views/rop_slice_ss.latency
+rop_top_BLOCK_LATENCY := build/rop_slice/views/rop_slice_ss.latency
 rop_top_SIGNAL_LAYERS := M2-M7
 rop_top_CLOCK_LAYERS := M4-M7
 rop_top_BLOCK_GDS := build/rop_slice/7_eco.gds
@@ -56,7 +58,8 @@ rop_top_GRT_SETUP_REPAIR := 0
 level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC=$($(1)_SDC) SHIFT_SDC=$($(1)_SHIFT_SDC) \
     SCAN_CHAINS="$($(1)_SCAN_CHAINS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" BLOCK_LEFS="$($(1)_BLOCK_LEFS)" \
     SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) BLOCK_GDS="$($(1)_BLOCK_GDS)" \
-    POST_ROUTE_REPAIR=$($(1)_POST_ROUTE_REPAIR) GRT_SETUP_REPAIR=$($(1)_GRT_SETUP_REPAIR)
+    POST_ROUTE_REPAIR=$($(1)_POST_ROUTE_REPAIR) GRT_SETUP_REPAIR=$($(1)_GRT_SETUP_REPAIR) \
+    BLOCK_LATENCY=$($(1)_BLOCK_LATENCY)
 
 # Run one OpenROAD stage: level, script, log name, more environment
 run_openroad = mkdir -p build/$(1)/logs && $(4) $(call level_env,$(1)) $(TIMER) -o build/$(1)/logs/$(3).time \
@@ -119,7 +122,8 @@ VIEW_STAGE ?= 7_eco
 build/rop_slice/views/rop_slice.lef: build/rop_slice/$(VIEW_STAGE).odb $(call src,flow/abstract.tcl)
 	$(call run_openroad,rop_slice,abstract,4_abstract_lef,VIEW_STAGE=$(VIEW_STAGE))
 
-build/rop_slice/views/rop_slice_%.lib: build/rop_slice/$(VIEW_STAGE).odb $(call src,flow/abstract.tcl)
+build/rop_slice/views/rop_slice_%.lib build/rop_slice/views/rop_slice_%.latency &: build/rop_slice/$(VIEW_STAGE).odb \
+    $(call src,flow/abstract.tcl)
 	$(call run_openroad,rop_slice,abstract,4_abstract_$*,VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$* CORNERS=$*)
 
 slice-abstract: $(rop_top_VIEWS) build/rop_slice/views/rop_slice_tt.lib
