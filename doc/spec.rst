@@ -419,7 +419,10 @@ Clocking
 ``clk`` enters at the south edge centre and runs up the centre channel to a trunk along the spine.
 The trunk feeds each slice's clock pin, in the middle of the slice's spine-side edge, and the top's
 registers. The top's tree is balanced against the slice clock latency that the slice timing views
-give.
+give. The slice's views come with the mean clock latency of its registers, and once the top's own
+registers are balanced, delay buffers ahead of each slice's clock pin bring that slice's registers
+to within 10 ps of the top registers' mean arrival at SS, so that the port budgets hold whether
+they count from the top's registers or from all of the block's.
 
 ``CTRL`` crosses to ``clk`` through ``rop_sync`` (two flops) as quasi-static levels, and its two
 bits may arrive a cycle apart. Status events and counters cross to ``hclk`` through a toggle
