@@ -82,3 +82,101 @@ endpoints: the second round's repairs, timed on estimated wires for the nets the
 21 ps worse once routed. ``make scanshift-slice`` passed its 4 chains (127 s). ``make
 layout-report`` measures 58.2% of the core under standard cells and macros (bar 52% +/- 5, fails;
 standard cells alone fill 52.0% of the core outside the macros) and 4.4% SLVT by count.
+
+Top, run 30
+-----------
+
+On the final layouts of runs 26 and 28, flat timing had found the slice copies' registers 46 to
+102 ps earlier than the top's at SS. The tree builder clocks each slice early by its view's
+insertion delay, but the balancing rounds then move the top's registers, and the flat port budgets,
+which count from the mean arrival of all of the block's registers, missed hold at the top's edge
+registers by up to 41.3 ps. The slice's views now come with the mean clock latency of its
+registers (``views/rop_slice_ss.latency``, 221.0 ps for run 29), and ``flow/cts.tcl`` puts BUFx4
+delay buffers ahead of each slice's clock pin, one a slice a round, until its registers come
+within 10 ps of the top's mean:
+
+.. code-block:: text
+
+   [INFO FLW-0072] balance round 5: mean 622.1 ps, leaves from -22.9 to 58.0 ps about it, 9 upsized, 0 raised, 15 delayed
+   [INFO FLW-0075] slice alignment round 1: top mean 623.4 ps, slices from 55.6 to 103.0 ps before it, 8 delayed
+   [INFO FLW-0075] slice alignment round 4: top mean 622.3 ps, slices from 2.4 to 32.8 ps before it, 1 delayed
+   [INFO FLW-0075] slice alignment round 5: top mean 622.3 ps, slices from 2.4 to 8.2 ps before it, 0 delayed
+
+The tree's hold repair put in 1,685 hold buffers. Global route had no overflow, and detailed route
+and both ECO rounds ended with 0 violations.
+
+.. code-block:: text
+
+   5_route (extracted)   func ss max -46.6 ps (one endpoint, u_staging.u_gate_b.u_icg/ENA), func ff min +9.1 ps
+   6_eco                 func ss max +10.9 ps, func ff min +10.5 ps   (130 nets driven from a buffer, 322 nets routed again)
+   7_eco                 func ss max -15.3 ps (TNS -63.7), func ff min +8.8 ps   (97 nets driven, 157 hold buffers, 524 nets routed again)
+
+The long-net step made for the slice (above) reads each load's edge from the timing graph. At the
+top it named 130 nets in the first round and 97 in the second. With the design's slew limit
+lowered to 310 ps for a trial check on the top's ``6_final``, the timer's own slew check names 125
+nets, against one at the Liberty limits alone. The first of them are nets into slice pins
+(``rls_index``), and the slice's views carry no slew limit on their pins, so the slew at the
+slices' inputs is bounded neither by the flow nor by sign-off. That is a weakness of the views, and
+the step should act on the nets that the timer's slew check names; neither change is made yet.
+
+``make signoff-top`` on run 30 (30 minutes, beside other runs):
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/SS: 1 pins over; worst wire13964/Y 0.4242 ns (at most 0.32)
+   FAIL  slack        fail setup/func/SS: -0.019109 ns, frag_data[136] to a_match[27]$_SDFF_PN0_/D; 9 of 7655 endpoints miss,
+                      by 0.09471 ns in all
+   FAIL  clocks       fail port_skew/func/SS/clk: 0.065509 ns (at most 0.0588), u_staging.b_valid_q[3]$_SDFFE_PP0N_/CLK at 0.6607,
+                      mean 0.5952; 56 of 2168 port registers over   (TT 0.07103, FF 0.078001)
+   PASS  ir, power 351.76 mW, drc, lvs, gatesim 24/24, equiv, routing, mutants, crossings
+   figures: setup_slack_ns=-0.019109 hold_slack_ns=0.008768 cell_area_um2=3113.2 power_mw=351.76
+   SIGNOFF FAIL rop_top (not signed off): 25 passed; failed: slack, clocks, electrical; open: levels, record
+
+Against run 28, the top's hold and IR still pass, and setup, port skew and one slew pin now fail.
+The port registers that miss the window sit behind the staging clock gate, whose branch the
+balancing rounds left late (leaves up to 58.0 ps after the mean after five rounds, where run 27's
+rounds had ended within 68 ps in all). ``make scanshift-top`` passed its 35 chains (394 s), ``make
+xcheck`` passed (19 s), and ``make layout-report`` passed at the top (0.6% SLVT by count, channels
+11.124 um).
+
+``make flat`` on runs 29 and 30 (313 s for the four sessions and the clock report):
+
+.. code-block:: text
+
+   clk    top                       2168     603.0     709.7     633.7     106.7
+   clk    g_slice[0..7] means from 635.2 to 657.2 ps at SS (runs 26 and 28: 509.5 to 565.7)
+   clk    all                      29280     599.0     709.7     647.5     110.7
+   Flat timing func ss: setup -34.3 ps (738 endpoints, TNS -3161.4), hold +16.9 ps
+   Flat timing shift ss, func ff, shift ff: PASS
+
+Hold now passes in all four sessions (it was -41.3 ps at SS and -18.7 ps at FF). Setup fails at
+SS in the functional mode, from the ``frag_data`` inputs into the ``a_match`` registers: the top
+alone misses these paths by up to 19.1 ps at sign-off, and the flat port budgets count from a mean
+13.8 ps later than the top's. Endpoints past the worst 20 were not read.
+
+Run time of ``make signoff``
+----------------------------
+
+No single run of ``make signoff`` from a clean checkout has finished. The stage times of runs 29
+and 30 add up to the following at 8 threads, measured with other runs beside them:
+
+.. code-block:: text
+
+   slice to 6_final (fresh clone of 5c8cc13)          4,169 s
+   slice ECO, two rounds                              1,156 s
+   slice views (LEF, SS, FF, TT)                        178 s
+   top, synthesis to 6_final                          1,556 s
+   top ECO, two rounds                                1,320 s
+   layouts in all                                     8,379 s   (2 h 20 min)
+   signoff-slice 581 s, scanshift-slice 127 s, signoff-top about 1,800 s, flat 313 s,
+   scanshift-top 394 s, layout-report and xcheck 20 s            (about 3,239 s)
+   in all                                             about 11,600 s (3 h 14 min)
+
+Not done
+--------
+
+- The slice's setup miss (-9.8 ps on 87 endpoints): the second ECO round's repairs measured 21 ps
+  worse once routed than on their estimated wires.
+- The top's setup, port skew and one slew pin; the long-net step's choice of nets; a slew limit on
+  the slice views' input pins.
+- An uninterrupted ``make signoff`` from a clean checkout.

@@ -21,16 +21,14 @@ scoreboard queues' room, the slice's worst setup loop at global route (record
 `runs/r08_grant_loop_and_first_top.rst`). After freeze, an RTL change needs a reason from a report,
 a review or a failing test.
 
-The slice figures below come from run 26 of the run table in [runs/table.rst](runs/table.rst),
-the top's from run 28 (run 27 again through a changed ECO), with the flow of commit ce5cd8b
-(record
-`runs/r11_balanced_top_tree_and_two_eco_rounds.rst`). The slice's stages up to its first ECO round
-were built from a fresh clone of commit c10c938 at a fixed 8 threads. The later changes to those
-stages' scripts (global placement and the clock tree) act on the top alone, and the ECO's change
-acts only where a slew repair stops, which the first round did not meet. Bench, coverage and mutation figures come from the CI run of commit 6c260cb
-(2,471 s from a fresh clone, beside other runs; 15152bf took 1,924 s). Every timing,
-power and IR figure rests on the abstract SRAM models (typical views, derated by 10%) and is an
-estimate.
+The slice figures below come from run 29 of the run table in [runs/table.rst](runs/table.rst),
+the top's from run 30, with the flow of commit cb700e0 (record
+`runs/r12_slices_lined_up_and_eco_repairs.rst`). The slice's stages up to `6_final` were built from
+a fresh clone of commit 5c8cc13, whose scripts build the same stages (its slice clock tree database
+equals the one that commit cb700e0 builds, bit for bit); every stage ran at 8 threads. Bench,
+coverage and mutation figures come from the CI run of commit cb700e0 (1,267 s from a fresh clone,
+beside other runs). Every timing, power and IR figure rests on the abstract SRAM models (typical
+views, derated by 10%) and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,22 +37,22 @@ estimate.
 | Top cells of its own at synthesis | about 15,000 (planned; limit 30,000) | 16,215 | run 19 |
 | Block cells | about 200,000 | 262,503 (8 x 30,786 + 16,215) | runs 15, 19 |
 | Slice outline | 52% utilization, near-square | core 102.492 x 102.600 um, die 106.812 x 106.920 um | run 15 |
-| Slice utilization on the routed layout | 52% planned (own tolerance 5 points) | 58.1%, standard cells and macros over the core (open) | run 26 |
+| Slice utilization on the routed layout | 52% planned (own tolerance 5 points) | 58.2%, standard cells and macros over the core (open); standard cells alone fill 52.0% of the core outside the macros | run 29 |
 | Top outline | two rows of four, channels at most 12 um | die 495.504 x 250.560 um, core 493.344 x 248.400 um, channels 11.124 um | run 24 |
-| SLVT share | at most 35% of cells | slice 4.6%, top 0.7% on the final layouts | runs 26, 27 |
-| Slice sign-off (`make signoff-slice`, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, routing, equivalence, gate-level bench, power, IR among them); slack and electrical fail, clocks open | run 26 |
-| Slice setup and hold at sign-off | at least 0 | setup -0.0212 ns at SS (one endpoint, the `scan_in[0]` port into an SI pin; open), hold +0.0007 ns at FF | run 26 |
-| Slice slew, capacitance, clock slew | sign-off limits | 7 pins over 0.32 ns at SS (worst 0.394 ns; open), capacitance passes, clock slew 66.4 ps at TT against 60 on 14 pins (open) | run 26 |
-| Slice static IR drop | at most 1.0% | 0.62%, 4.36 mV (estimate), 42.7 mW | run 26 |
-| Slice scan chains, shift simulation | every chain shifts | 4 chains of 844, 843, 844 and 843 flops pass (135 s) | run 26 |
-| Top clock tree | balanced against the slice views | mean register arrival 574.3 ps at SS on the final layout, clock skew 0.0655 ns at sign-off; the registers spread over 62.4 ps in the flat clock report of run 28 (150.5 ps in run 25) | run 27 |
-| Top routing and GDS | no overflow, no violations | global route 0 overflow, detailed route and both ECO rounds 0 violations, GDS with the slice GDS merged | runs 27, 28 |
-| Top sign-off (`make signoff-top`, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: 49 min, 27 checks pass (clocks, slack, electrical, DRC, LVS, routing, equivalence, gate-level simulation, IR, power 351.6 mW among them); clocks fails only on its stale pending row for clock slew, now removed, and levels and record are open on the slice's report | run 28 |
-| Top setup and hold at sign-off | at least 0 | setup +0.0046 ns at SS, hold +0.0104 ns at FF | run 28 |
-| Top port skew and clock slew | 0.0588 ns, 60 ps | port skew 0.0461 ns, clock slew passes (the reset synchronizer's first stage now has its own clock buffer) | run 28 |
-| Top static IR drop | at most 2.0% | 0.76%, 5.29 mV (estimate) | run 28 |
-| Top scan chains, shift simulation | every chain shifts | 35 chains pass (`make scanshift-top`, 725 s) | run 28 |
-| Flat timing, both levels (`make flat`) | at least 0 | setup -23.8 ps at SS (7 endpoints, all wake outputs), hold -41.3 ps at SS (236 endpoints) and -18.7 ps at FF (242), worst at edge registers behind input ports (open) | runs 26, 28 |
+| SLVT share | at most 35% of cells | slice 4.4%, top 0.6% on the final layouts | runs 29, 30 |
+| Slice sign-off (`make signoff-slice`, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, routing, equivalence, gate-level bench, power, IR among them); slack open; electrical and clocks fail only on their pending rows for slew and clock slew, now removed | run 29 |
+| Slice setup and hold at sign-off | at least 0 | setup -0.0098 ns at SS (87 endpoints, release FIFO registers; open), hold +0.0026 ns at FF | run 29 |
+| Slice slew, capacitance, clock slew | sign-off limits | all pass (run 26 had 7 slew pins, and clock slew of 66.4 ps on 14 pins) | run 29 |
+| Slice static IR drop | at most 1.0% | 0.62%, 4.36 mV (estimate), 42.7 mW | run 29 |
+| Slice scan chains, shift simulation | every chain shifts | 4 chains of 844, 843, 844 and 843 flops pass (127 s) | run 29 |
+| Top clock tree | balanced against the slice views, slices lined up with the top | the slices' registers within 2.4 to 8.2 ps of the top's mean at the tree (estimated); on the final layouts the slice copies' means lie 1.5 to 23.5 ps after the top's (46 to 102 ps before it in runs 26 and 28), and the top's registers spread over 106.7 ps (open) | run 30 |
+| Top routing and GDS | no overflow, no violations | global route 0 overflow, detailed route and both ECO rounds 0 violations, GDS with the slice GDS merged | run 30 |
+| Top sign-off (`make signoff-top`, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: 30 min, 25 checks pass (DRC, LVS, routing, equivalence, gate-level simulation, IR, power 351.8 mW among them); slack, clocks and electrical fail; levels and record are open | run 30 |
+| Top setup and hold at sign-off | at least 0 | setup -0.0191 ns at SS (9 endpoints, `frag_data` into `a_match`; open), hold +0.0088 ns at FF | run 30 |
+| Top port skew, slew and clock slew | 0.0588 ns, 0.32 ns, 60 ps | port skew 0.0655 ns at SS (open), one slew pin at 0.424 ns (open), clock slew passes | run 30 |
+| Top static IR drop | at most 2.0% | 0.79%, 5.56 mV (estimate) | run 30 |
+| Top scan chains, shift simulation | every chain shifts | 35 chains pass (`make scanshift-top`, 394 s) | run 30 |
+| Flat timing, both levels (`make flat`) | at least 0 | hold passes at SS and FF in both modes (was -41.3 ps); setup -34.3 ps at SS in the functional mode (738 endpoints, `frag_data` inputs into `a_match`; open) | runs 29, 30 |
 | `FIGURE fragments_per_cycle` | at least 8.0 | 8.0 | bench run `workload` |
 | Stall rate, overlapping coverage | follows the depth | 0.563 | bench run `overlap` |
 | Intake to wake, release to wake | at most 8 and 7 cycles | 7 and 6, exact | bench run `latency` |
@@ -63,20 +61,24 @@ estimate.
 
 Closed: the RTL of both levels at full size and frozen, the reference model and the bench, the
 mutation and coverage checks at both levels (in CI), the Murphi models, synthesis, scan swap and
-stitching, floorplans, power grids, placement, clock trees, global and detailed routing and a GDS at
-both levels, the slice views for the top (one session a corner, from the ECO layout), a timing ECO
-in two rounds on the finished layout at both levels, and a full `signoff run` at both levels in both
-modes. Both levels' scan chains shift in simulation, and flat timing has run across the hierarchy.
-At the top, every check of its own passes at sign-off (setup, hold, port skew, clock slew,
-electrical, IR drop, DRC, LVS and the gate-level simulations among them); levels and record stay
-open on the slice's report. At the slice, hold, capacitance, IR drop, DRC, LVS and the gate-level bench pass.
+stitching, floorplans, power grids, placement, clock trees (at the top with the slices' registers
+lined up with its own), global and detailed routing and a GDS at both levels, the slice views for
+the top (one session a corner, from the ECO layout, with the slice's mean clock latency), a timing
+ECO in two rounds on the finished layout at both levels, and a full `signoff run` at both levels in
+both modes. Both levels' scan chains shift in simulation, and flat timing has run across the
+hierarchy, where hold now passes everywhere. At the slice, every check of its own passes at
+sign-off except setup (hold, slew, capacitance, clock slew, IR drop, DRC, LVS and the gate-level
+bench among them). At the top, hold, clock slew, IR drop, DRC, LVS and the gate-level simulations
+pass.
 
-Open: the slice's setup miss (-21.2 ps at one endpoint), 7 slew pins and clock slew (66.4 ps on
-14 pins); the slice's utilization against the plan; flat timing, whose misses lie at ports budgeted from a mean over both
-levels; a completed run of `make signoff` from a clean checkout and its run time (not run this
-time; an estimate from the stage times of the clean run of commit c10c938, which reached the top's
-ECO in about 4 h 17 min beside other runs, and of runs 26 and 27 puts it at over six hours at 8
-threads with two ECO rounds at each level); and the parity ECO. The design is not signed off.
+Open: the slice's setup miss (-9.8 ps at 87 endpoints) and its utilization against the plan; the
+top's setup miss (-19.1 ps at 9 endpoints), port skew (0.0655 ns against 0.0588) and one slew pin,
+all three of which passed in run 28 with the flow before the slices were lined up and the ECO
+changed; flat setup at the `frag_data` inputs (-34.3 ps); a slew limit on the slice views' input
+pins, which neither the flow nor sign-off now bounds; an uninterrupted run of `make signoff` from a
+clean checkout (the one started this time was stopped by mistake in the slice's ECO; the stage times
+of runs 29 and 30 add up to about 3 h 14 min at 8 threads, 2 h 20 min of it for the layouts); and
+the parity ECO. The design is not signed off.
 `signoff/pending` lists the open items with their figures.
 
 Own checks outside CI, run by `make signoff`: `make layout-report` (utilization, channels and
@@ -107,7 +109,7 @@ The flow uses the tools installed on the machine and the ASAP7 platform under `$
 |---|---|
 | `make test` | the CI test: lock, design, bench, coverage and mutants at both levels, the slice through global placement with its checks, `signoff run --early` at both levels |
 | `make slice-place`, `make top-place` | a level through detailed placement, checkpoints in `build/LEVEL/` |
-| `make slice-abstract` | the slice's LEF and Liberty views for the top |
+| `make slice-abstract` | the slice's LEF and Liberty views for the top, and its mean register clock latency at each corner |
 | `make slice-final`, `make top-final` | a level through clock tree, routing and fill to `build/LEVEL/6_final.gds` (the slice also with post-route repair) |
 | `make slice-eco`, `make top-eco` | the timing ECO on the finished layout in two rounds (`6_eco`, then `7_eco` from the first round's extracted wires) to `build/LEVEL/7_eco.gds`, the layout that sign-off reads |
 | `make signoff` | both layouts and the slice views from a clean checkout, then `signoff run` at both levels and the own checks below, continuing past a failed step |
