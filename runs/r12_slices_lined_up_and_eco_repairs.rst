@@ -2,8 +2,8 @@ Slices lined up with the top, and the ECO's clock, hold and slew repairs
 =======================================================================
 
 Run 29 is the slice with a reworked timing ECO; run 30 is the top built from its views, with the
-slices' registers lined up with the top's. Every figure rests on the abstract SRAM models and is an
-estimate. All stages ran at 8 threads.
+slices' registers lined up with the top's; run 31 is a trial of the top's ECO on run 30. Every
+figure rests on the abstract SRAM models and is an estimate. All stages ran at 8 threads.
 
 Fresh clone of commit 5c8cc13
 -----------------------------
@@ -154,6 +154,27 @@ SS in the functional mode, from the ``frag_data`` inputs into the ``a_match`` re
 alone misses these paths by up to 19.1 ps at sign-off, and the flat port budgets count from a mean
 13.8 ps later than the top's. Endpoints past the worst 20 were not read.
 
+Run 31, a trial: the long-net step at the slice alone
+------------------------------------------------------
+
+To see whether the long-net step's buffers had cost the top its setup, the top's two ECO rounds
+were run again from run 30's ``6_final`` with the step limited to the slice (``flow/eco.tcl`` in a
+trial copy, not kept; the slice, its views and the top's stages up to ``6_final`` were left as they
+were).
+
+.. code-block:: text
+
+   6_eco                 func ss max +12.1 ps, func ff min +8.5 ps   (no net driven)
+   7_eco                 func ss max -13.1 ps (TNS -67.8), func ff min +11.4 ps   (3 clock buffers upsized, 403 nets routed again)
+   make flat             func ss setup -96.5 ps (869 endpoints), hold passes in all four sessions
+
+The top's own setup came out much as in run 30, so the step's buffers were not what cost it: the
+second round again measured some 25 ps worse than the first. Flat setup was worse: its worst path
+runs from the top's ``scan_in[17]`` port through a BUFx3 input buffer and 405.7 ps of wire (57 fF)
+into slice 4's ``scan_in[1]`` pin, a net that run 30's step had driven from a BUFx12. Nothing limits
+the slew at the slices' pins, since their views carry no limit there. The trial's flow change was
+not kept.
+
 Run time of ``make signoff``
 ----------------------------
 
@@ -177,6 +198,7 @@ Not done
 
 - The slice's setup miss (-9.8 ps on 87 endpoints): the second ECO round's repairs measured 21 ps
   worse once routed than on their estimated wires.
-- The top's setup, port skew and one slew pin; the long-net step's choice of nets; a slew limit on
+- The top's setup, port skew and one slew pin; the top's second ECO round, which measured some
+  25 ps worse than its first in runs 30 and 31; the long-net step's choice of nets; a slew limit on
   the slice views' input pins.
 - An uninterrupted ``make signoff`` from a clean checkout.

@@ -74,8 +74,10 @@ pass.
 Open: the slice's setup miss (-9.8 ps at 87 endpoints) and its utilization against the plan; the
 top's setup miss (-19.1 ps at 9 endpoints), port skew (0.0655 ns against 0.0588) and one slew pin,
 all three of which passed in run 28 with the flow before the slices were lined up and the ECO
-changed; flat setup at the `frag_data` inputs (-34.3 ps); a slew limit on the slice views' input
-pins, which neither the flow nor sign-off now bounds; an uninterrupted run of `make signoff` from a
+changed (the top's second ECO round measured some 25 ps worse than its first in run 30 and in trial
+run 31); flat setup at the `frag_data` inputs (-34.3 ps); a slew limit on the slice views' input
+pins, which neither the flow nor sign-off now bounds (trial run 31 left a 405.7 ps wire into a
+slice's scan input); an uninterrupted run of `make signoff` from a
 clean checkout (the one started this time was stopped by mistake in the slice's ECO; the stage times
 of runs 29 and 30 add up to about 3 h 14 min at 8 threads, 2 h 20 min of it for the layouts); and
 the parity ECO. The design is not signed off.
