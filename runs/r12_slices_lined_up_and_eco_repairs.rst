@@ -168,6 +168,11 @@ were).
    7_eco                 func ss max -13.1 ps (TNS -67.8), func ff min +11.4 ps   (3 clock buffers upsized, 403 nets routed again)
    make flat             func ss setup -96.5 ps (869 endpoints), hold passes in all four sessions
 
+``make signoff-top`` on run 31 (24 minutes): setup -15.6 ps at SS on 13 endpoints (``frag_data[136]``
+into ``a_match[27]``), hold +11.4 ps at FF, port skew 0.0666 ns at SS, two slew pins at 0.429 ns
+(``load_slew13835/A``, ``wire13836/Y``), 25 checks pass (IR, DRC, LVS and gate-level simulation
+among them).
+
 The top's own setup came out much as in run 30, so the step's buffers were not what cost it: the
 second round again measured some 25 ps worse than the first. Flat setup was worse: its worst path
 runs from the top's ``scan_in[17]`` port through a BUFx3 input buffer and 405.7 ps of wire (57 fF)

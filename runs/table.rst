@@ -40,8 +40,9 @@ cell area without macros. Every figure rests on the abstract SRAM models and is 
    28,rop_top,"run 27 again through both ECO rounds, far clock pin buffered, GDS, sign-off",+4.6,0,+10.4,0,0,"3,070",r11_balanced_top_tree_and_two_eco_rounds
    29,rop_slice,"stages to 6_final from a fresh clone, ECO with leaf move, hold order and long-net drivers, GDS, sign-off",-9.8,-345,+2.6,0,0,"4,758",r12_slices_lined_up_and_eco_repairs
    30,rop_top,"views of run 29, slices lined up with the top's registers, ECO in two rounds, GDS, sign-off",-19.1,-95,+8.8,0,0,"3,113",r12_slices_lined_up_and_eco_repairs
+   31,rop_top,"trial: run 30's ECO again with the long-net step at the slice alone (not kept), GDS, sign-off",-15.6,-98,+11.4,0,0,"3,063",r12_slices_lined_up_and_eco_repairs
 
 Rows 8, 9 and 11 are the figures that the README gave before record r08. In rows 10 and 11, WNS and
 hold are sign-off's, with propagated clocks and extracted parasitics. Rows 12 to 24 and T1 are the
 flow's own reports, with propagated clocks from row 13 on and extracted wires from detailed route on.
-Rows 25 to 30 give sign-off's setup at SS and hold at FF, and rows 26 to 30 sign-off's cell area.
+Rows 25 to 31 give sign-off's setup at SS and hold at FF, and rows 26 to 31 sign-off's cell area.
