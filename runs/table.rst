@@ -53,3 +53,6 @@ hold are sign-off's, with propagated clocks and extracted parasitics. Rows 12 to
 flow's own reports, with propagated clocks from row 13 on and extracted wires from detailed route on.
 Rows 25 to 37 give sign-off's setup at SS and hold at FF (row 36's hold at TT, its worst), and rows 26
 to 37 sign-off's cell area (row 32 leaves it out). Rows 35 and 37 pass sign-off. Row 34's DRC count is the router's; sign-off found its layout broken.
+
+A ``make signoff`` from a clean checkout of commit 3e8f433 rebuilt runs 35 and 37 with equal
+sign-off figures at both levels (record r14_clean_checkout_signoff); it has no row of its own.

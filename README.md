@@ -23,14 +23,12 @@ a review or a failing test.
 
 The slice figures below come from run 35 of the run table in [runs/table.rst](runs/table.rst)
 and the top's from run 37, with the flow of commit 6edfe7b (record
-`runs/r13_view_slew_limits_top_tree_and_vt_swap.rst`). Both rest on the slice's stages up to
-`6_eco`, which an uninterrupted `make signoff` from a clean checkout of commit fb26d75 rebuilt bit
-for bit (its `6_eco.odb` equals the build's; the flow of this commit changes the first ECO round only
-where a repair stops, which it did not there). Run 37's last ECO round ran with make's command line
-and environment in a build folder of its own, and its outputs were copied into the build; every
-stage ran at 8 threads. Bench, coverage and mutation figures come from the CI run of commit
-7b79668 (1,628 s from a fresh clone, beside other runs). Every timing, power and IR figure rests on
-the abstract SRAM models (typical views, derated by 10%) and is an estimate.
+`runs/r13_view_slew_limits_top_tree_and_vt_swap.rst`). An uninterrupted `make signoff` from a clean
+checkout of commit 3e8f433, whose flow is that of 6edfe7b, rebuilt both levels and gave every one of
+their sign-off figures again (record `runs/r14_clean_checkout_signoff.rst`); every stage ran at 8
+threads. Bench, coverage and mutation figures come from the CI run of commit 7b79668 (1,628 s from a
+fresh clone, beside other runs); CI of commit 3e8f433 passed in 1,266 s. Every timing, power and IR
+figure rests on the abstract SRAM models (typical views, derated by 10%) and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,7 +54,7 @@ the abstract SRAM models (typical views, derated by 10%) and is an estimate.
 | Top static IR drop | at most 2.0% | 0.59%, 4.15 mV (estimate), 350.6 mW | run 37 |
 | Top scan chains, shift simulation | every chain shifts | 35 chains pass (`make scanshift-top`, 425 s) | run 37 |
 | Flat timing, both levels (`make flat`) | at least 0 | passes in both modes at SS and FF: setup +3.6 ps at SS, hold +0.6 ps at FF (was setup -34.3 ps in runs 29 and 30) | runs 35, 37 |
-| `make signoff` from a clean checkout | runs through | commit fb26d75 (the flow of runs 29 and 30) ran uninterrupted in 13,489 s at 8 threads beside other runs, layouts 8,978 s of stage time; it reproduced runs 29 and 30 to the last figure (slice setup -0.009844 ns, top -0.019109 ns); the flow of this commit has not run from a clean checkout | clean run |
+| `make signoff` from a clean checkout | runs through, reproduces the signed-off figures | commit 3e8f433 ran uninterrupted in 10,827 s at 8 threads (layouts 8,309 s of stage time): SIGNOFF PASS at both levels, flat timing, both shift simulations and the four-state check pass, and only `make layout-report` fails (slice utilization); all sign-off figures equal runs 35 and 37 | clean run, record r14 |
 | `FIGURE fragments_per_cycle` | at least 8.0 | 8.0 | bench run `workload` |
 | Stall rate, overlapping coverage | follows the depth | 0.563 | bench run `overlap` |
 | Intake to wake, release to wake | at most 8 and 7 cycles | 7 and 6, exact | bench run `latency` |
@@ -73,12 +71,13 @@ Vt swap on the routed layout's extracted wires, and a full `signoff run` at both
 modes. **Both `rop_slice` (run 35) and `rop_top` (run 37) are signed off: SIGNOFF PASS**, with
 their figures recorded in `runs/signoff.csv`. Flat timing across the hierarchy passes in both modes
 at SS and FF, both levels' scan chains shift in simulation, and the four-state reset check passes.
+`make signoff` from a clean checkout of commit 3e8f433 rebuilt all of it and gave the same figures.
 
 Open: the slice's utilization against the plan (58.2% against 52% +/- 5, the project's own check
-in `make layout-report`); a run of `make signoff` from a clean checkout with the flow of this commit
-(the uninterrupted clean run was of commit fb26d75, and run 37's last ECO round ran outside make);
-the top's port skew has 0.8 ps to spare at FF (0.0580 against 0.0588 ns); and the parity ECO.
-`signoff/pending` lists the open items with their figures.
+in `make layout-report`, which makes `make signoff` exit with status 2); the top's port skew has
+0.8 ps to spare at FF (0.0580 against 0.0588 ns); the top's tree stage placed one cell differently
+in the clean run than in run 36 (9,731 against 9,732 mirrored), a nondeterminism that moved no
+figure and is not explained; and the parity ECO. `signoff/pending` lists the open items with their figures.
 
 Own checks outside CI, run by `make signoff`: `make layout-report` (utilization, channels and
 threshold-voltage mix; it fails on the slice's utilization), `make xcheck` (a four-state Icarus run
