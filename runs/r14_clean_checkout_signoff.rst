@@ -68,5 +68,17 @@ Open after this run
   and macros need a core of at least 10,733 um2 (+2.1%, about 103.6 um square) to come under 57%;
   that changes the slice outline and with it the top's floorplan, so every layout stage reruns.
 - The top's port skew at FF has 0.8 ps to spare (0.0580 against 0.0588 ns).
-- The nondeterminism in the top's tree stage (one mirrored cell more or less) is not explained; it
-  moved no figure here.
+- The top's tree stage does not repeat exactly (below); it moved no figure here.
+
+The top's tree stage run again
+------------------------------
+
+The tree stage of the top ran twice more in a scratch folder, from the clean run's ``3_place.odb``
+and views, with make's command line and environment at 8 threads, one after the other. Their logs
+equal each other and the clean run's line for line up to the ``optimize_mirroring`` that follows the
+stage's last detailed placement (``flow/cts.tcl``), which reported 9,730 and 9,732 mirrored cells
+(HPWL after 223,290.9 and 223,292.4 um); the clean run's reported 9,731. The second rerun's
+``4_cts.odb`` equals run 36's byte for byte. So the mirroring step varies from run to run at a fixed
+thread count, and everything before it repeats. The cause inside the step was not looked into, and
+the step was left as it is: none of the later stages' slacks or sign-off's figures moved in the
+clean run.

@@ -75,9 +75,9 @@ at SS and FF, both levels' scan chains shift in simulation, and the four-state r
 
 Open: the slice's utilization against the plan (58.2% against 52% +/- 5, the project's own check
 in `make layout-report`, which makes `make signoff` exit with status 2); the top's port skew has
-0.8 ps to spare at FF (0.0580 against 0.0588 ns); the top's tree stage placed one cell differently
-in the clean run than in run 36 (9,731 against 9,732 mirrored), a nondeterminism that moved no
-figure and is not explained; and the parity ECO. `signoff/pending` lists the open items with their figures.
+0.8 ps to spare at FF (0.0580 against 0.0588 ns); the mirroring step at the end of the top's tree
+stage varies from run to run at 8 threads (9,730 to 9,732 cells mirrored in three runs), which moved
+no figure in the clean run; and the parity ECO. `signoff/pending` lists the open items with their figures.
 
 Own checks outside CI, run by `make signoff`: `make layout-report` (utilization, channels and
 threshold-voltage mix; it fails on the slice's utilization), `make xcheck` (a four-state Icarus run
