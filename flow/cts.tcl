@@ -379,26 +379,4 @@ report_worst_slack -min
 # Legalize the repair. The top's repair buffers at the south ports may have to leave the crowded mouth of the
 # centre channel by more than the legalizer's default reach of 500 sites and 100 rows, so the reach is given in um.
 detailed_placement -max_displacement {2000 400}
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-
-# Report timing with the propagated tree
-report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 -format end > $reports.worst.txt
-report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
-    > $reports.paths.txt
-report_checks -path_delay min -corner ff -group_path_count 10 -format end > $reports.hold.txt
-report_checks -path_delay min -corner ss -group_path_count 10 -format end >> $reports.hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.txt
-set channel [open $reports.summary.txt w]
-foreach corner {ss ff} {
-    foreach side {max min} {
-        set scene [sta::find_scene $corner]
-        puts $channel [format "%s %s worst slack %.1f ps, total negative slack %.1f ps" $corner $side \
-            [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
-            [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
-    }
-}
-close $channel
-
-save_stage 4_cts
+save_stage 4_1_cts

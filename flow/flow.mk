@@ -171,8 +171,11 @@ ci-slice: build/rop_slice/3_1_place_gp.odb $(call src,flow/ci_checks.tcl)
 
 # Clock tree, routing and final layout of a level
 define route_rules
-build/$(1)/4_cts.odb: build/$(1)/3_place.odb $(call src,flow/cts.tcl)
-	$$(call run_openroad,$(1),cts,4_cts)
+build/$(1)/4_1_cts.odb: build/$(1)/3_place.odb $(call src,flow/cts.tcl)
+	$$(call run_openroad,$(1),cts,4_1_cts)
+
+build/$(1)/4_cts.odb: build/$(1)/4_1_cts.odb $(call src,flow/cts_mirror.tcl)
+	$$(call run_openroad,$(1),cts_mirror,4_cts)
 
 build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb $(call src,flow/global_route.tcl)
 	$$(call run_openroad,$(1),global_route,5_1_grt)

@@ -24,3 +24,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 2.0, fakeregfile_64x64 = 1.0 }
+
+# Outline at RTL freeze: the floorplan at 52% utilization, die 106.812 x 106.920 um
+[[goal]]
+figure = "die_area_um2"
+max = 11421

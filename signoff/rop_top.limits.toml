@@ -59,3 +59,8 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_fragments_per_cycle"
 min = 8.0
+
+# Outline at RTL freeze: two rows of four slices with 11.124 um channels, die 495.504 x 250.560 um
+[[goal]]
+figure = "die_area_um2"
+max = 124154
