@@ -48,7 +48,7 @@ include scripts/scanshift.mk
 
 # Full sign-off of both levels from the layout, with the own checks, continuing past a failed step
 SIGNOFF_OUT ?= build/signoff
-SIGNOFF_STEPS := signoff-slice signoff-top flat scanshift-slice scanshift-top layout-report xcheck
+SIGNOFF_STEPS := signoff-slice signoff-top flat scanshift-slice scanshift-top layout-report layout-stages xcheck
 
 .PHONY: signoff layouts signoff-slice signoff-top flat
 

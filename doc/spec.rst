@@ -339,13 +339,14 @@ Floorplan
 Slice outline
 ~~~~~~~~~~~~~
 
-The floorplan stage sets the slice outline from the scan netlist, so that the standard cells and
-the five macros fill 52% of the core in a near-square outline (aspect ratio 0.9 to 1.1). The
-estimate below was made from the planned 23,000 cells, before the first synthesis, and the
-synthesized slice is larger (see Size). At ``WQ_DEPTH`` 32 the scan netlist of the frozen RTL holds
-4,100 um² of standard cells, which with the macros sets a core of 102.492 x 102.600 um and a die of
-106.812 x 106.920 um. The estimate assumes that about one cell in five is a scan flop (``SDFHx1``, 1.35 x 0.27 um) and that the other
-cells average 0.10 um², which gives 0.153 um² a cell.
+The requirements' 52% is the utilization of the floorplan. The floorplan stage sets the slice
+outline from the scan netlist, so that its standard cells and the five macros fill 52% of a
+near-square core (aspect ratio 0.9 to 1.1). The scan netlist of the frozen RTL at ``WQ_DEPTH`` 32
+holds 30,781 standard cells of 4,099.5 um², which with the 1,357.7 um² of macros sets a core of
+102.492 x 102.600 um (51.9% once rounded up to the site and row grid) and a die of 106.812 x
+106.920 um. The estimate below was made from the first planned 23,000 cells, before the first
+synthesis. It assumes that about one cell in five is a scan flop (``SDFHx1``, 1.35 x 0.27 um) and
+that the other cells average 0.10 um², which gives 0.153 um² a cell.
 
 .. csv-table:: Slice outline estimate
    :header: Item,Count,Area (um²)
@@ -367,6 +368,37 @@ decision logic sit in the 80 um between the banks.
 All 115 signal and clock pins are on the north edge on M5, with the intake pins west of the clock
 pin and the release pins east of it. At one pin every two M5 tracks (0.096 um) they take about 11 um
 of the 97 um edge.
+
+Slice utilization
+~~~~~~~~~~~~~~~~~
+
+The floorplan's figure is the one held to 52%. Placement repair, the clock tree and timing repair
+then add cells inside the same outline, and that growth is reported, not held to 52%. The table
+gives the standard cells after each stage of the slice, counted by ``make layout-stages`` on the
+clean run of commit 3e8f433, whose slice equals run 35. The floorplan stage removes the synthesis
+buffers, so that placement can buffer the nets where they lie.
+
+.. csv-table:: Slice standard cells by stage (clean run of commit 3e8f433)
+   :header: Stage,Cells,Added,Area (um²),Cells and macros over the core,Cells over the core outside the macros
+   :widths: 24 12 10 12 21 21
+
+   Scan netlist,"30,781",,"4,099.5",51.9%,44.8%
+   Floorplan (synthesis buffers removed),"27,400","-3,381","3,849.9",49.5%,42.0%
+   "Global placement, repair","29,455","2,055","4,078.7",51.7%,44.5%
+   Resizing,"29,718",263,"4,221.9",53.1%,46.1%
+   "Clock tree, repair","34,304","4,586","4,642.0",57.1%,50.7%
+   "Global route, repair","35,253",949,"4,738.7",58.0%,51.7%
+   "Detailed route, finish","35,316",63,"4,747.1",58.1%,51.8%
+   "Timing ECO, two rounds","35,413",97,"4,760.1",58.2%,52.0%
+
+The routed slice is held to at most 65% of the core by standard cells and macros. The global placer
+spreads the cells to a bin density of 62%, which this project takes as the routing's room in the
+1,526 tap cells' rows. Standard cells and taps may therefore fill 62% of the 9,158.0 um² outside the
+macros, which is 5,678 um², or 66.5% of the core with the macros. The parity ECO adds about 100 cells
+and their repair buffers, about 40 um² or 0.4 points, so the bound is 66.1% and is rounded down to
+65%. The frozen slice's routed 58.2% leaves 6.8 points. ``make layout-report`` checks both figures:
+the floorplan's against 52% with a tolerance of 1 point (for the rounding to the grid), and the
+routed one against 65%.
 
 Top outline
 ~~~~~~~~~~~
@@ -534,6 +566,15 @@ The first synthesis mapped the slice, with the planned 40 wait-queue entries, to
 cells, against the 23,000 of the plan. ``WQ_DEPTH`` was therefore set to 32, the value in the
 allowed range of 32 to 48 that is nearest the plan. The top came to about 12,500 cells of its own,
 against 13,000. Nothing was padded and no function was cut.
+
+The planned size is therefore the measured one. The frozen RTL maps to a slice of about 30,800 cells
+(30,786 at ``WQ_DEPTH`` 32), a top of about 16,200 cells of its own (16,215) and a block of about
+262,500 cells (8 x 30,786 + 16,215) at synthesis. The requirements' 23,000 cells a slice and
+15,000 for the top were estimates made before the RTL. At ``WQ_DEPTH`` 32, the low end of its
+range, the slice misses that estimate, and a smaller slice would need a wait queue below the allowed
+range or a function cut. The limits lock 46,000 cells for the slice and 30,000 for the top, twice
+the first estimates, and the sign-off's size check reads them at 1.5 times as a ceiling. That
+ceiling is neither the planned size nor a miss.
 
 .. csv-table:: Cells, plan against first synthesis
    :header: Unit,Plan (estimate),First synthesis

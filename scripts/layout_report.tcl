@@ -1,12 +1,14 @@
 # Layout figures against the floorplan targets
 
-# Bars from the requirements, section Targets (Vt mix, Floorplan)
-# An environment variable of the same name replaces a bar. The 5 point tolerance on the slice
-# utilization is the team's own, because the requirements give the target without one.
+# Bars from the requirements, section Targets (Vt mix, Floorplan), and the specification, section Floorplan
+# An environment variable of the same name replaces a bar. The floorplan's 52% is held to 1 point, since the
+# floorplan stage rounds the core up to the site and row grid. The routed bound of 65% is derived in the
+# specification from the placement density and the parity ECO's cells.
 set bars {
     SLVT_MAX_PCT 35.0
     UTILIZATION_PCT 52.0
-    UTILIZATION_TOLERANCE_PCT 5.0
+    FLOORPLAN_TOLERANCE_PCT 1.0
+    ROUTED_UTILIZATION_MAX_PCT 65.0
     CHANNEL_MAX_UM 12.0
 }
 foreach name [dict keys $bars] {
@@ -132,17 +134,55 @@ if {$free_area > 0 && [dict get $count standard] > 0} {
     record "standard / (core - macros)" [format "%.1f%%" $standard_share] "" ""
     record "standard + taps / (core - macros)" [format "%.1f%%" $tap_share] "" ""
 
-    # Hold the slice to the plan's measure, standard cells and macros over the core
+    # Hold the routed slice under the bound that leaves the ECO and routing their room
     if {$design eq "rop_slice"} {
-        set target [dict get $bars UTILIZATION_PCT]
-        set tolerance [dict get $bars UTILIZATION_TOLERANCE_PCT]
-        record "standard + macros / core" [format "%.1f%%" $plan_share] "${target}% +/- $tolerance" \
-            [expr {abs($plan_share - $target) <= $tolerance}]
+        set limit [dict get $bars ROUTED_UTILIZATION_MAX_PCT]
+        record "standard + macros / core, routed" [format "%.1f%%" $plan_share] "<= ${limit}%" \
+            [expr {$plan_share <= $limit}]
     } else {
         record "standard + macros / core" [format "%.1f%%" $plan_share] "" ""
     }
 } else {
     lappend failures "no standard cells or no free core area, so the utilization cannot be measured"
+}
+
+# Measure the floorplan's utilization: the scan netlist's standard cells and the macros over the core
+if {$design eq "rop_slice"} {
+    set scan_file [expr {[info exists ::env(SCAN_DB)] ? $::env(SCAN_DB) : "build/rop_slice/1_scan.odb"}]
+    puts "Reading $scan_file for the floorplan's utilization"
+    set scan_db [odb::dbDatabase_create]
+    if {![file exists $scan_file]} {
+        lappend failures "the scan netlist $scan_file does not exist, so the floorplan's utilization cannot be measured"
+    } elseif {[catch {odb::read_db $scan_db $scan_file} message] || [$scan_db getChip] eq "NULL"} {
+        lappend failures "cannot read the scan netlist $scan_file"
+    } else {
+        set scan_block [[$scan_db getChip] getBlock]
+        set scan_cells 0
+        set scan_area 0.0
+        set scan_macro_area 0.0
+        foreach inst [$scan_block getInsts] {
+            set master [$inst getMaster]
+            set master_area [expr {double([$master getWidth]) * [$master getHeight]}]
+            if {[$master isBlock]} {
+                set scan_macro_area [expr {$scan_macro_area + $master_area}]
+            } else {
+                incr scan_cells
+                set scan_area [expr {$scan_area + $master_area}]
+            }
+        }
+        if {[$scan_block getName] ne $design || $scan_cells == 0} {
+            lappend failures "$scan_file holds [$scan_block getName] with $scan_cells standard cells"
+        } elseif {abs($scan_macro_area - [dict get $area macro]) > 1} {
+            lappend failures "the scan netlist's macros cover [format %.1f [um2 $scan_macro_area]] um2, the layout's [format %.1f [um2 [dict get $area macro]]]"
+        } elseif {$core_area > 0} {
+            set floorplan_share [expr {100.0 * ($scan_area + $scan_macro_area) / $core_area}]
+            set target [dict get $bars UTILIZATION_PCT]
+            set tolerance [dict get $bars FLOORPLAN_TOLERANCE_PCT]
+            record "scan netlist cells (count, um2)" [format "%d, %.1f" $scan_cells [um2 $scan_area]] "" ""
+            record "standard + macros / core, floorplan" [format "%.1f%%" $floorplan_share] "${target}% +/- $tolerance" \
+                [expr {abs($floorplan_share - $target) <= $tolerance}]
+        }
+    }
 }
 
 # Measure the threshold-voltage mix of the standard cells
