@@ -12,6 +12,14 @@ Rows A1 to A5 cover the changes to the architecture that were made while the RTL
 names the failing case that the change must not introduce, the argument why it cannot happen, and
 the run that covers it. Where an earlier fix was changed by them, its row says so.
 
+Rows E1 to E12 come from the review of the release-table parity ECO's plan, by a reviewer who had
+only the requirements, this specification, the interface specification and the ECO plan. The
+reviewer also worked these cases and found no fault: a partner entry never written since reset, a
+release served from the grant register's forward path, R3 holding its read data, a core reset in
+mid-traffic with the table not cleared, an event and a write-one-to-clear in the same ``hclk``
+cycle, two releases in one word, back-to-back reads of one word, a write to the word in the same
+or the previous cycle, index reuse under a backlog, and dropped releases.
+
 The last column names the testbench run (``workload``, ``overlap``, ``latency``, ``reset_core``,
 ``reset_ahb``, ``ahb``, ``protocol``, ``reuse``, ``parity``, ``group3``), the Murphi model (the
 message model or the pipeline model) or the sign-off check that covers the fix.
@@ -40,3 +48,15 @@ message model or the pipeline model) or the sign-off check that covers the fix.
    A3,Serious,"Every fragment takes its wait-queue entry in I3 instead of at its decision, so the fragments in I3 to I5 hold entries too. If the credits against ``WQ_DEPTH`` counted only waiters, a fragment could reach I3 with no entry free and overwrite one.","A credit is spent at dispatch and returned from the wake register, one cycle after ``gnt_valid``, while the entry is freed at the end of the decision cycle. Every fragment that holds an entry therefore holds a credit, and the ``WQ_DEPTH`` credits of a slice guarantee a free entry in I3.","``overlap`` (wait queue filled under overlapping coverage), ``workload``. The pipeline model takes entries at the decision."
    A4,Serious,"A release is accepted up to 3 cycles before the wake of its fragment, so a release can race its own wake. It reaches R2 in the cycle in which the grant register writes the fragment's release-table entry. If it were dropped, the fragment's samples would stay set. If it read the table in that cycle, it would get the previous entry, because the read does not see a write in the same cycle, and clear the wrong samples.","The in-flight test also accepts the index in the grant register, and the acceptance wins over the grant's setting of the in-flight flag. When the release's word is selected in that cycle, the grant's entry is carried into R3 and used in place of the read data, so the release clears exactly the new fragment's samples. A release that arrives earlier finds the index neither in flight nor in the grant register and is dropped and flagged.","``protocol`` (releases 0 to 4 cycles before the wake)"
    A5,Serious,"Pending bits clear when R3 applies the clears, not at the select. The review case R2 falls in the window between the select and the application of the table data, which is longer while R3 holds for a full write queue. If the index were free from the select, a new fragment with that index could be granted, woken and released inside the window. The old release's retirement would then clear the new release's pending bit, and the new fragment's samples would never be freed.","The own-index test reads the pending bit, which stays set until R3 applies the clears, so no fragment with that index is granted in the window. A waiter that failed the test keeps its own-index flag until the release of its index retires. The table read itself is not disturbed by a later write, because the read data is held while R3 waits.","``reuse``. The message model serves a word in one step. The pipeline model clears the pending bit at the select and tests the window as a separate term."
+   E1,Serious,"The release goes on after a parity error. A flipped coverage bit clears a sample that another fragment still holds, and its waiter is woken two cycles after the check, long before software can see ``STATUS``.","The slice stops waking fragments from the cycle after a failing check until its core reset: ``gnt_valid`` is gated with ``err_parity``, off the grant loop. Credits then run out and ``frag_ready`` falls. A wake in the two cycles before the check may still go out, and a fault that returns after every reset means the block must be taken out of service.","ECO bench runs ``parity``, ``parity_cases``"
+   E2,Serious,"``err_parity`` as a pulse: an AHB reset clears ``STATUS.parity_error`` while the corrupted core state stays, and software never learns of the error.","``err_parity`` is held from the cycle after the failing check until the slice's core reset, so every status snapshot sets the bit again.","ECO bench run ``parity``"
+   E3,Minor,"With a pulse, a write-one-to-clear before the core reset can be followed by a late event, and one after the block restarts can erase a new error.","With the held level of E2 the bit cannot be cleared for good until the core reset has removed the error, and a new error sets it again.","ECO bench run ``parity``"
+   E4,Minor,"If the check's qualifiers were true with R3 empty or unknown after reset, ``err_parity`` would fire in idle cycles or be unknown.","No change. The check is qualified by ``consume``, which needs the reset R3 valid flag, and that flag drops in the cycle the clears apply.","ECO four-state check, ECO bench run ``parity_reset``"
+   E5,Minor,"The new logic loads the grant register's fields (grant loop), ``consume`` and a clock leaf, not only the release-table read data, so existing paths can lose slack.","The layout ECO repairs every path through a net whose load changed, and the run record gives the slack of the slice's loops before and after.","ECO sign-off timing at both levels"
+   E6,Minor,"Taking the changed cones into the routed database has no method: gate names differ from a new synthesis, and the filled rows have no free sites.","The ECO script copies the new logic's fan-in cones, found by register, macro and port names, removes the fill before placement, and sign-off's equivalence check compares the result with the patched RTL's synthesis.","ECO sign-off equivalence, ``frozen``"
+   E7,Minor,"An unscanned new flop breaks full scan.","The new flop is a scan flop stitched into a slice chain, and the scan-shift simulations read the new chain length.","ECO ``make scanshift-slice``, ``make scanshift-top``"
+   E8,Minor,"The documents lack the port timing of ``err_parity``, which entries are checked and when an injected error is seen. A flip of a coverage bit in mid-traffic hangs a pixel, so a bench run that goes on after the error cannot pass.","The interface specification gives the rule and its cycles. Each injection in the bench ends with a core reset, after which traffic is checked again.","ECO bench runs ``parity``, ``parity_cases``"
+   E9,Minor,"The top is said to be both unchanged and repaired, and the plan has no sign-off for the ECO.","The top's RTL is unchanged. Its layout takes the new slice views in an ECO stage of its own, and both levels have an ECO sign-off configuration with the frozen limits, a ``[frozen]`` table, flat timing and the own checks.","ECO sign-off at both levels"
+   E10,Serious,"Even parity over the 20 data bits passes an all-zero word and a read of the wrong word.","Bit 31 gives odd parity over the 32-bit entry and its 7-bit index, so an all-zero or all-one word and a read of the wrong word with an odd number of address bits wrong are flagged.","ECO bench run ``parity_cases``"
+   E11,Minor,"The new flop's reset source is unclear, and after a scan operation the in-flight flags hold shifted data, so reads of unwritten entries could flag.","The new flop takes the slice's registered core reset like every other flop. A core reset must follow any scan operation before traffic.","ECO four-state check"
+   E12,Minor,"The documents still say that 12 bits are spare and that ``err_parity`` is tied low, and they do not give the entry's field order.","The specification and the interface specification give the entry layout and the ECO's rule once.","Documents"

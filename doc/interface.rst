@@ -74,10 +74,10 @@ default, and its credit count for each slice equals it.
    ``in_index``,in,7,``clk``,ID[9:3]
    ``rls_valid``,in,8,``clk``,Bit n is high when release lane n targets this slice
    ``rls_index``,in,56,``clk``,"Shared bus, lane n in bits 7n+6 to 7n"
-   ``gnt_valid``,out,1,``clk``,"Registered, one grant"
+   ``gnt_valid``,out,1,``clk``,"Registered, one grant, held low while ``err_parity`` is high"
    ``gnt_index``,out,7,``clk``,"Registered, index of the granted fragment"
    ``err_release``,out,1,``clk``,"Registered pulse, at least one release was dropped"
-   ``err_parity``,out,1,``clk``,"Tied low, reserved for the release-table parity ECO"
+   ``err_parity``,out,1,``clk``,"Registered level, a release-table parity error since the last core reset (tied low before the parity ECO)"
    ``stat_init_done``,out,1,``clk``,High once the scoreboard clear after reset has finished
    ``stat_waited``,out,1,``clk``,"Registered pulse, an intake fragment took a wait-queue entry"
    ``scan_en``,in,1,shift,Shift enable
@@ -114,7 +114,7 @@ AHB registers
    ``CTRL``,1,``count_clear``,0,The counters are held at 0 while 1
    ``STATUS``,0,``id_rule``,0,A fragment broke the ID rule (W1C)
    ``STATUS``,1,``release_error``,0,A release was dropped (W1C)
-   ``STATUS``,2,``parity_error``,0,"Release-table parity error, reads 0 until the ECO (W1C)"
+   ``STATUS``,2,``parity_error``,0,"A slice holds a release-table parity error (W1C, set again while the error is held; reads 0 before the parity ECO)"
    ``STATUS``,8,``init_done``,0,Every slice has finished its scoreboard clear (RO)
    "``FRAGMENTS``, ``WAITED``, ``STALLS``",31 to 0,count,0,"32-bit count, wraps"
 
@@ -180,6 +180,31 @@ counted events have stopped for 32 ``hclk`` cycles. ``FRAGMENTS`` counts every l
 transfers, including fragments that break the ID rule. ``WAITED`` counts every fragment that was
 not granted at its first decision in its slice, once. No counter counts while the core logic is in
 reset.
+
+Release-table parity
+~~~~~~~~~~~~~~~~~~~~
+
+Every release-table entry carries a parity bit, written at the grant, so that the 32 bits of the
+entry and the fragment's 7-bit index hold an odd number of ones. Bits 4:0 of the entry hold the
+tile slot, bits 11:5 the pixel, bits 19:12 the coverage, and bits 30:20 are 0. A release checks
+the entries that its table read retires, except an entry taken from the grant register in the
+cycle of its grant.
+
+For a release on ``rls_*`` in cycle c whose word is not queued behind others, a failing entry
+raises ``err_parity`` in cycle c+3, or up to two cycles later while the scoreboard holds the
+clears. Each word queued ahead adds up to three cycles. ``err_parity`` then stays high until the
+slice's core reset, and ``gnt_valid`` stays low for as long. The release is applied with the
+entry as read. That slice stops waking fragments, and once its credits run out the block stops
+accepting groups, so the rule that every fragment is woken exactly once no longer holds until a
+core reset. ``STATUS.parity_error`` is set at most 16 ``hclk`` cycles after ``err_parity`` rises.
+A write of 1 to the bit clears it only once no slice holds an error, and ``hresetn`` clears it
+until the next status snapshot.
+
+An error injected into a stored entry is flagged by the release that reads it, if it is injected
+after the entry's grant and before its release reaches the slice. A flip before the grant is
+overwritten, one after the read is not seen, and a flip of an entry that is not retired or that is
+taken from the grant register is never checked. After a parity error, recover with a core reset.
+An error that returns after every reset is a permanent fault of the table.
 
 Latency and contention bounds
 -----------------------------
