@@ -45,6 +45,7 @@ include scripts/layout.mk
 include scripts/xcheck.mk
 include scripts/flat.mk
 include scripts/scanshift.mk
+include scripts/cases.mk
 include eco/eco.mk
 
 # Full sign-off of both levels from the layout, with the own checks, continuing past a failed step

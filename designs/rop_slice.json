@@ -47,7 +47,9 @@
       "tb/rop_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -56,7 +58,7 @@
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=ahb",
-      "+test=protocol",
+      "+test=protocol,cases",
       "+test=reuse",
       "+test=parity",
       "+test=group3",

@@ -256,8 +256,9 @@ Release table
 ~~~~~~~~~~~~~
 
 The release table holds one 32-bit entry for each index. Index i sits in word i>>1, bits
-32(i&1)+31 to 32(i&1). The low 20 bits of an entry hold the tile slot, pixel and coverage, and the
-12 bits above are spare and written as 0. The grant register writes the entry with a 32-bit write
+32(i&1)+31 to 32(i&1). Bits 4:0 of an entry hold the tile slot, bits 11:5 the pixel and bits 19:12
+the coverage. Bits 30:20 are spare and written as 0. Bit 31 is written as 0 in the frozen design
+and holds the entry's parity after the parity ECO. The grant register writes the entry with a 32-bit write
 mask, so the partner entry is untouched. The in-flight flags are flops, so a release needs no
 second write.
 
@@ -662,12 +663,55 @@ in the top.
 Release-table parity ECO
 ------------------------
 
-After sign-off the release table takes even parity, as the requirements, section ECO, ask. The
-grant writes the parity of the 20 stored bits into bit 31 of the entry, every release read checks
-it, and a mismatch pulses ``err_parity``, which the top carries into the sticky status bit
-``parity_error``. The change is a script on the routed slice database with the RTL change as a
-patch, so the slice outline, pins and macro placement stay as they are and all eight instances take
-it. Until then ``err_parity`` is tied low.
+After sign-off the release table takes parity on every entry, checked on every read, as the
+requirements, section ECO, ask. The change is taken as an ECO on the signed-off layouts, so the
+frozen RTL, scripts and databases stay as they are, and the slice outline, pins and macro placement
+are kept in all eight instances.
+
+Rule
+~~~~
+
+The grant register writes bit 31 of the entry so that the 32 bits of the entry and the 7-bit index
+together hold an odd number of ones. Odd parity over the index as well flags an all-zero or all-one
+word and a read of the wrong word.
+
+A release read checks exactly the entries that R3 retires and that come from the table. An entry
+that R3 takes from the grant register's forward path is not checked, because the table's copy is
+the old one, and an entry that R3 does not retire is not checked, because it may never have been
+written since power-up. The check is made once, in the cycle in which R3 applies its clears.
+
+On a failing check ``err_parity`` rises in the next cycle and stays high until the slice's core
+reset. From that cycle the slice's ``gnt_valid`` output is held low, so no fragment is woken on
+ordering state that may be wrong. The slice's credits then run out and ``frag_ready`` falls. The
+release itself is applied as read, so the slice's internal state is not trusted until the core
+reset, which erases it. The release table needs no clear, because every entry is written with its
+parity at its grant before a release can read it. After a scan operation a core reset is needed
+before traffic, as for every other flop.
+
+The top is unchanged. It ORs the eight ``err_parity`` outputs into the status event of
+``STATUS.parity_error``. Since ``err_parity`` is a level, every status snapshot sets the bit again
+while any slice holds an error, so a write-one-to-clear clears it for good only after the core
+reset, and an AHB reset does not lose it.
+
+.. csv-table:: Parity ECO cells
+   :header: Unit,Change
+   :widths: 30 70
+
+   Grant register,"Bit 31 of the write data of both halves: NOT XOR of the index and the 20 entry bits"
+   Release queue,"Check of each half (NOT XOR of the word, the half and 32 read bits), qualified by the retire and forward flags and ``consume``, and the held ``err_parity`` flop"
+   Slice,"``gnt_valid`` gated with ``err_parity``"
+
+Layout ECO
+~~~~~~~~~~
+
+The patched RTL is synthesized with the frozen flow's script. The new logic's fan-in cones are
+copied into the signed-off slice database, found by the names of registers, macro pins and ports,
+and the fill is removed. The new cells are placed with every existing cell locked, the changed nets
+are routed, timing is repaired on every path through a net whose load changed, and fill and GDS
+follow. The new flop is a scan flop stitched into a slice chain. The top then takes the new slice
+views on its signed-off database and is repaired only where the new arcs need it. Each level has an
+ECO sign-off configuration with the frozen limits and a ``[frozen]`` table against its signed-off
+database.
 
 Verification
 ------------
@@ -729,7 +773,34 @@ released at once, and the slice must be empty within 24 cycles.
    pipeline without the mask of granted entries,as pipeline,57,grant of a fragment that is not waiting (R12)
 
 Each counterexample is a directed case in ``tests/cases``, written in block-port cycles with the
-wake cycles that the pipeline model predicts. The bench does not replay these files yet. The same
+wake cycles that the pipeline model predicts. The testbench replays every case that
+``tests/cases/index.txt`` names in its run ``cases``. The sign-off takes at most twelve runs, so it
+runs ``cases`` after ``protocol`` in one simulation (``+test=protocol,cases``). You replay a single
+file with ``+test=cases +case=FILE``. The block is reset before each case. Cycles count ``clk``
+cycles at the ports as in Pipeline, from cycle 0 of the case, so a fragment that transfers in cycle 0
+with nothing ahead of it is woken in cycle 7, and a waiter whose blocker is released in cycle 8 is
+woken in cycle 14.
+
+.. csv-table:: Case lines at the ports
+   :header: Line,Meaning in cycle c
+   :widths: 35 65
+
+   ``c intake id= tile= x= y= cov=``,"The fragment transfers on the west port. The intakes of one cycle form one group, on lanes 0 upward in the order of the lines."
+   ``c release id=``,"``rel_valid`` is high with the ID, on lanes 0 upward in the order of the lines."
+   ``c expect wake id=``,``wake_valid`` is high with the ID in exactly cycle c.
+   ``c expect end``,"No fragment waits, no release has been dropped and no fragment has broken the ID rule (``STATUS`` reads 0x100 after the end)."
+
+A case fails on a transfer in another cycle, on an expected wake that comes in another cycle or not
+at all, and on any wake that it does not list, up to the ``STATUS`` read after its end. A case file
+that cannot be read and a line that the testbench does not parse fail the run. A simulation cannot
+list a folder, so ``make case-index``, which is part of ``make ci``, fails when a case file is
+missing from the index. ``make case-check-negative`` shows the replay failing on a case with a wrong
+wake cycle.
+
+The pipeline model lets the R3 clears of a cycle reach the I5 decision of that cycle, which the slice
+does not do (see Read bypass). In ``r1_release_at_decision`` the model therefore wakes ID 0x010 in
+cycle 13, ahead of the older waiter 0x008, while the block wakes it in cycle 15, after 0x008 and
+within the contention bounds of the interface specification. The case is kept and fails. The same
 hazards are driven by the bench runs ``latency`` (R1 and R12) and ``reuse`` (R2).
 The models also showed the following, which this specification takes up.
 

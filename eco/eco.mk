@@ -10,7 +10,7 @@ ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv models/*.sv)) design.json desig
 eco-src: $(ECO_SRC)/patched.txt
 
 # Copy the sources and apply the patches in order
-$(ECO_SRC)/patched.txt: $(call src,$(ECO_PATCHES) $(ECO_COPIED))
+$(ECO_SRC)/patched.txt: $(call src,$(ECO_PATCHES) $(ECO_COPIED) eco/eco_design.py)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp --parents $(ECO_COPIED) $(ECO_SRC)/
@@ -18,4 +18,65 @@ $(ECO_SRC)/patched.txt: $(call src,$(ECO_PATCHES) $(ECO_COPIED))
 	    echo "applying $$patch"; \
 	    patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
 	done
+	python3 eco/eco_design.py $(ECO_SRC) design.json designs/rop_slice.json
 	sha1sum $(ECO_PATCHES) > $@
+
+# Patched slice netlist, synthesized with the frozen slice's settings. The ECO's sign-off compares its layout with it.
+ECO_SLICE := build/rop_slice_eco
+ECO_TOP := build/rop_top_eco
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+$(ECO_SLICE)/1_synth.v: $(ECO_SRC)/patched.txt \
+    $(call src,flow/synth.tcl flow/abc.script flow/rop_clock_gate.v flow/platform.tcl)
+	mkdir -p $(ECO_SLICE)/logs
+	DESIGN=rop_slice OUT_DIR=$(ECO_SLICE) CLOCK_PERIOD_PS=1176 BLACKBOXES="$(rop_slice_BLACKBOXES)" \
+	    RTL_FILES="$(ECO_RTL_FILES)" $(TIMER) -o $(ECO_SLICE)/logs/1_synth.time \
+	    $(YOSYS) -q -l $(ECO_SLICE)/logs/1_synth.log -c flow/synth.tcl \
+	    || (tail -20 $(ECO_SLICE)/logs/1_synth.log; exit 1)
+
+# Run one OpenROAD stage of an ECO: build folder, level, log name, script, more environment
+eco_openroad = mkdir -p $(1)/logs && $(call level_env,$(2)) BUILD_DIR=$(1) $(5) $(TIMER) -o $(1)/logs/$(3).time \
+    $(OPENROAD) -threads $(THREADS) -exit -no_init -log $(1)/logs/$(3).log flow/$(4).tcl > /dev/null \
+    || (tail -20 $(1)/logs/$(3).log; exit 1)
+
+# The parity logic changes the error port and the parity bit of both entries of the release-table word
+PARITY_TARGETS := err_parity u_release_table.u_sram/wdata_in[31] u_release_table.u_sram/wdata_in[63]
+
+$(ECO_SLICE)/1_cone.txt: $(ECO_SLICE)/1_synth.v build/rop_slice/7_eco.odb $(call src,flow/eco_cone.tcl $(FLOW_TCL))
+	$(call eco_openroad,$(ECO_SLICE),rop_slice,1_cone,eco_cone,ECO_NETLIST=$(ECO_SLICE)/1_synth.v \
+	    ECO_LAYOUT=build/rop_slice/7_eco.odb ECO_TARGETS="$(PARITY_TARGETS)" ECO_CELL_LIMIT=600 ECO_CONE=$@)
+
+$(ECO_SLICE)/8_1_patch.odb $(ECO_SLICE)/reports/8_1_patch.txt &: $(ECO_SLICE)/1_cone.txt build/rop_slice/7_eco.odb \
+    $(call src,flow/eco_patch.tcl)
+	$(call eco_openroad,$(ECO_SLICE),rop_slice,8_1_patch,eco_patch,ECO_INPUT=build/rop_slice/7_eco.odb \
+	    ECO_CONE=$(ECO_SLICE)/1_cone.txt ECO_REPORT=$(ECO_SLICE)/reports/8_1_patch.txt ECO_CLOCK=clk ECO_STAGE=8_1_patch)
+
+# The new loads on nets within 40 ps of setup get a buffer of their own
+$(ECO_SLICE)/8_eco.odb $(ECO_SLICE)/8_eco.gds $(ECO_SLICE)/8_eco.spef &: $(ECO_SLICE)/8_1_patch.odb \
+    $(ECO_SLICE)/reports/8_1_patch.txt build/rop_slice/7_eco.spef $(call src,flow/eco_layout.tcl flow/final_layout.tcl)
+	$(call eco_openroad,$(ECO_SLICE),rop_slice,8_eco,eco_layout,ECO_INPUT=$(ECO_SLICE)/8_1_patch.odb \
+	    ECO_REPORT=$(ECO_SLICE)/reports/8_1_patch.txt ECO_SPEF=build/rop_slice/7_eco.spef ECO_STAGE=8_eco \
+	    ECO_ISOLATE_SLACK=40 ECO_SETUP_MARGIN=10)
+
+# Slice views for the top from the ECO layout, one session a corner
+ECO_VIEWS := $(ECO_SLICE)/views/rop_slice.lef $(ECO_SLICE)/views/rop_slice_ss.lib $(ECO_SLICE)/views/rop_slice_ff.lib \
+    $(ECO_SLICE)/views/rop_slice_tt.lib
+
+$(ECO_SLICE)/views/rop_slice.lef: $(ECO_SLICE)/8_eco.odb $(call src,flow/abstract.tcl)
+	$(call eco_openroad,$(ECO_SLICE),rop_slice,4_abstract_lef,abstract,VIEW_STAGE=8_eco)
+
+$(ECO_SLICE)/views/rop_slice_%.lib $(ECO_SLICE)/views/rop_slice_%.latency &: $(ECO_SLICE)/8_eco.odb \
+    $(call src,flow/abstract.tcl)
+	$(call eco_openroad,$(ECO_SLICE),rop_slice,4_abstract_$*,abstract,VIEW_STAGE=8_eco VIEW_CORNER=$* CORNERS=$*)
+
+# Top on the new slice views, repaired only where the slices' error outputs need it
+$(ECO_TOP)/8_eco.odb $(ECO_TOP)/8_eco.gds &: build/rop_top/7_eco.odb build/rop_top/7_eco.spef $(ECO_VIEWS) \
+    $(ECO_SLICE)/8_eco.gds $(call src,flow/eco_top.tcl flow/final_layout.tcl)
+	$(call eco_openroad,$(ECO_TOP),rop_top,8_eco,eco_top,BLOCK_LIBS=$(ECO_SLICE)/views/rop_slice_%corner%.lib \
+	    BLOCK_LEFS=$(ECO_SLICE)/views/rop_slice.lef BLOCK_GDS=$(ECO_SLICE)/8_eco.gds ECO_INPUT=build/rop_top/7_eco.odb \
+	    ECO_SPEF=build/rop_top/7_eco.spef ECO_STAGE=8_eco ECO_BLOCK_PINS=err_parity ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10)
+
+slice-parity-eco: $(ECO_SLICE)/8_eco.odb $(ECO_SLICE)/8_eco.gds $(ECO_VIEWS)
+top-parity-eco: $(ECO_TOP)/8_eco.odb $(ECO_TOP)/8_eco.gds
+
+.PHONY: slice-parity-eco top-parity-eco

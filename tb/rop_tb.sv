@@ -192,6 +192,17 @@ module rop_tb;
   // Staging B rule
   longint wide_group_cycle = -10;
 
+  // Directed cases
+  typedef struct {
+    longint at;
+    int id;
+    bit matched;
+  } seen_wake_t;
+
+  bit case_watch = 1'b0;
+  seen_wake_t case_wakes[$];
+  longint case_transfers[$];
+
   function automatic void fail(string message);
     bench_errors++;
     if (printed < 40) begin
@@ -501,6 +512,9 @@ module rop_tb;
         void'(group_queue.pop_front());
       end
       groups_accepted++;
+      if (case_watch) begin
+        case_transfers.push_back(cycle);
+      end
       if (slice_count_max(frag_valid, frag_data) >= 3) begin
         wide_group_cycle = cycle;
       end
@@ -520,6 +534,13 @@ module rop_tb;
         id = int'(wake_id[10 * n +: 10]);
         wake_at[id] = cycle;
         last_wake_cycle = cycle;
+        if (case_watch) begin
+          seen_wake_t w;
+          w.at = cycle;
+          w.id = id;
+          w.matched = 1'b0;
+          case_wakes.push_back(w);
+        end
         if (shader_on && !core_reset_active && !hold_release[id]) begin
           release_t r;
           r.id = id;
@@ -2298,6 +2319,450 @@ module rop_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // cases
+  //--------------------------------------------------------------------------------------------
+  localparam int CASE_INTAKE = 0;
+  localparam int CASE_RELEASE = 1;
+  localparam int CASE_WAKE = 2;
+  localparam int CASE_END = 3;
+
+  typedef struct {
+    int kind;
+    int line;
+    longint at;
+    fragment_t fragment;
+  } case_event_t;
+
+  case_event_t case_events[$];
+
+  // Decimal, or hexadecimal after 0x
+  function automatic bit parse_number(string text, output longint value);
+    int first;
+    int radix;
+    int digit;
+    byte c;
+    value = 0;
+    first = 0;
+    radix = 10;
+    if (text.len() > 2 && text.getc(0) == "0" && (text.getc(1) == "x" || text.getc(1) == "X")) begin
+      first = 2;
+      radix = 16;
+    end
+    if (text.len() == first || text.len() > first + 9) begin
+      return 1'b0;
+    end
+    for (int i = first; i < text.len(); i++) begin
+      c = text.getc(i);
+      if (c >= "0" && c <= "9") begin
+        digit = c - "0";
+      end else if (radix == 16 && c >= "a" && c <= "f") begin
+        digit = c - "a" + 10;
+      end else if (radix == 16 && c >= "A" && c <= "F") begin
+        digit = c - "A" + 10;
+      end else begin
+        return 1'b0;
+      end
+      value = value * radix + digit;
+    end
+    return 1'b1;
+  endfunction
+
+  // Words of a line up to its comment
+  function automatic void split_words(string line, output string words[$]);
+    int start;
+    byte c;
+    words.delete();
+    start = -1;
+    for (int i = 0; i <= line.len(); i++) begin
+      c = i < line.len() ? line.getc(i) : 8'h0A;
+      if (c == "#") begin
+        c = 8'h0A;
+      end
+      if (c == " " || c == 8'h09 || c == 8'h0A || c == 8'h0D) begin
+        if (start >= 0) begin
+          words.push_back(line.substr(start, i - 1));
+          start = -1;
+        end
+        if (i < line.len() && line.getc(i) == "#") begin
+          return;
+        end
+      end else if (start < 0) begin
+        start = i;
+      end
+    end
+  endfunction
+
+  function automatic string chomp(string line);
+    int last;
+    last = line.len() - 1;
+    while (last >= 0 && (line.getc(last) == 8'h0A || line.getc(last) == 8'h0D)) begin
+      last--;
+    end
+    return last < 0 ? "" : line.substr(0, last);
+  endfunction
+
+  function automatic bit parse_field(string word, string key, longint limit, output longint value);
+    value = 0;
+    if (word.len() <= key.len() + 1 || word.substr(0, key.len()) != {key, "="}) begin
+      return 1'b0;
+    end
+    return parse_number(word.substr(key.len() + 1, word.len() - 1), value) && value <= limit;
+  endfunction
+
+  // One line of a case file
+  function automatic bit parse_case_line(string line, int line_number);
+    string words[$];
+    case_event_t e;
+    longint id;
+    longint tile;
+    longint x;
+    longint y;
+    longint cov;
+    split_words(line, words);
+    if (words.size() == 0) begin
+      return 1'b1;
+    end
+    e.line = line_number;
+    e.fragment = '0;
+    if (words.size() < 2 || !parse_number(words[0], e.at)) begin
+      return 1'b0;
+    end
+    if (words[1] == "intake" && words.size() == 7 && parse_field(words[2], "id", 1023, id) &&
+        parse_field(words[3], "tile", 31, tile) && parse_field(words[4], "x", 31, x) &&
+        parse_field(words[5], "y", 31, y) && parse_field(words[6], "cov", 255, cov)) begin
+      e.kind = CASE_INTAKE;
+      e.fragment = make_fragment(int'(id), int'(tile), int'(x), int'(y), int'(cov));
+    end else if (words[1] == "release" && words.size() == 3 && parse_field(words[2], "id", 1023, id)) begin
+      e.kind = CASE_RELEASE;
+      e.fragment.id = 10'(id);
+    end else if (words[1] == "expect" && words.size() == 4 && words[2] == "wake" &&
+                 parse_field(words[3], "id", 1023, id)) begin
+      e.kind = CASE_WAKE;
+      e.fragment.id = 10'(id);
+    end else if (words[1] == "expect" && words.size() == 3 && words[2] == "end") begin
+      e.kind = CASE_END;
+    end else begin
+      return 1'b0;
+    end
+    case_events.push_back(e);
+    return 1'b1;
+  endfunction
+
+  // Read a case file, and fail on every line that is not understood
+  function automatic bit read_case(string path, output longint end_at);
+    int fd;
+    int line_number;
+    int bad;
+    int ends;
+    int intakes;
+    int per_cycle[longint];
+    string line;
+    case_events.delete();
+    end_at = -1;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case file %s cannot be read", path));
+      return 1'b0;
+    end
+    line_number = 0;
+    bad = 0;
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      if (!parse_case_line(line, line_number)) begin
+        fail($sformatf("%s line %0d not parsed: %s", path, line_number, chomp(line)));
+        bad++;
+      end
+    end
+    $fclose(fd);
+
+    // Check the case as a whole
+    ends = 0;
+    intakes = 0;
+    foreach (case_events[i]) begin
+      if (case_events[i].kind == CASE_END) begin
+        ends++;
+        end_at = case_events[i].at;
+      end
+      if (case_events[i].kind == CASE_INTAKE) begin
+        intakes++;
+      end
+    end
+    if (ends != 1) begin
+      fail($sformatf("%s has %0d expect end lines, not one", path, ends));
+      bad++;
+    end
+    if (intakes == 0) begin
+      fail($sformatf("%s has no intake", path));
+      bad++;
+    end
+    foreach (case_events[i]) begin
+      if (ends == 1 && case_events[i].at > end_at) begin
+        fail($sformatf("%s line %0d: cycle %0d is after the end in cycle %0d", path, case_events[i].line,
+                       case_events[i].at, end_at));
+        bad++;
+      end
+      if (case_events[i].kind == CASE_INTAKE || case_events[i].kind == CASE_RELEASE) begin
+        longint key;
+        key = 2 * case_events[i].at + (case_events[i].kind == CASE_RELEASE);
+        per_cycle[key] = per_cycle.exists(key) ? per_cycle[key] + 1 : 1;
+        if (per_cycle[key] == 9) begin
+          fail($sformatf("%s line %0d: more than eight lanes in cycle %0d", path, case_events[i].line,
+                         case_events[i].at));
+          bad++;
+        end
+      end
+    end
+    return bad == 0;
+  endfunction
+
+  // Core reset alone, with every fragment of the last case erased
+  task automatic restart_core();
+    @(cycle_done);
+    #(period_ns * 0.43);
+    rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    wait_cycles(6);
+    group_queue.delete();
+    release_pending.delete();
+    forced_releases.delete();
+    free_all_ids();
+    #(period_ns * 0.43);
+    rst_n = 1'b1;
+    for (int i = 0; i < 300 && !frag_ready[0]; i++) begin
+      @(cycle_done);
+    end
+    if (!frag_ready[0]) begin
+      fail("frag_ready did not rise after the core reset between cases");
+      finish_run();
+    end
+    core_reset_active = 1'b0;
+  endtask
+
+  // Replay one case. A group queued in cycle n transfers in cycle n + 2, so case cycle 0 is placed two cycles
+  // ahead and every transfer, release and wake of the case is compared in an exact cycle.
+  task automatic replay_case(string path, output bit passed);
+    string name;
+    int errors_before;
+    longint end_at;
+    longint base;
+    longint planned[$];
+    int planned_line[$];
+    fragment_t lanes[$];
+    int first_line;
+    int release_lanes[longint];
+    int found;
+    int intakes;
+    int releases;
+    int wakes;
+    bit settled[int];
+    errors_before = bench_errors + model_errors;
+    name = path;
+    for (int i = path.len() - 1; i >= 0; i--) begin
+      if (path.getc(i) == "/") begin
+        name = path.substr(i + 1, path.len() - 1);
+        break;
+      end
+    end
+    if (!read_case(path, end_at)) begin
+      passed = 1'b0;
+      note($sformatf("case %s: FAIL, not read", name));
+      return;
+    end
+
+    // Start from a reset block with clear status bits
+    if (!powered_up) begin
+      start_up();
+    end else begin
+      restart_core();
+    end
+    clear_status();
+    @(cycle_done);
+    base = cycle + 2;
+    case_transfers.delete();
+    case_wakes.delete();
+    case_watch = 1'b1;
+
+    // Schedule the releases, on lanes in file order within a cycle
+    intakes = 0;
+    releases = 0;
+    wakes = 0;
+    foreach (case_events[i]) begin
+      if (case_events[i].kind == CASE_RELEASE) begin
+        longint at;
+        at = case_events[i].at;
+        release_lanes[at] = release_lanes.exists(at) ? release_lanes[at] + 1 : 0;
+        release_at(int'(case_events[i].fragment.id), base + at, release_lanes[at]);
+        releases++;
+      end
+      if (case_events[i].kind == CASE_INTAKE) begin
+        intakes++;
+      end
+      if (case_events[i].kind == CASE_WAKE) begin
+        wakes++;
+      end
+    end
+
+    // Offer each cycle's intakes as one group, two edges ahead of its transfer
+    while (1'b1) begin
+      lanes.delete();
+      first_line = 0;
+      foreach (case_events[i]) begin
+        if (case_events[i].kind == CASE_INTAKE && base + case_events[i].at == cycle + 2) begin
+          if (lanes.size() == 0) begin
+            first_line = case_events[i].line;
+          end
+          lanes.push_back(case_events[i].fragment);
+        end
+      end
+      if (lanes.size() > 0) begin
+        group_queue.push_back(group_of(lanes));
+        planned.push_back(cycle + 2);
+        planned_line.push_back(first_line);
+      end
+      if (cycle >= base + end_at) begin
+        break;
+      end
+      @(cycle_done);
+    end
+
+    // Transfers at their cycles
+    foreach (planned[g]) begin
+      if (g >= case_transfers.size()) begin
+        fail($sformatf("case %s line %0d: intake of cycle %0d not transferred by the end", name, planned_line[g],
+                       planned[g] - base));
+      end else if (case_transfers[g] != planned[g]) begin
+        fail($sformatf("case %s line %0d: intake of cycle %0d transferred in cycle %0d", name, planned_line[g],
+                       planned[g] - base, case_transfers[g] - base));
+      end
+    end
+
+    // Nothing waits at the end, counted one edge later so that a wake at the end is seen
+    wait_cycles(1);
+    if (model_waiting != 0) begin
+      fail($sformatf("case %s: fragments still waiting at the end in cycle %0d: %0d", name, end_at, model_waiting));
+      report_waiting <= 1'b1;
+      wait_cycles(1);
+      report_waiting <= 1'b0;
+    end
+
+    // No release dropped, no ID rule broken, and no wake while STATUS crosses
+    expect_status(32'h100);
+    case_watch = 1'b0;
+
+    // Expected wakes at their exact cycles, then any other wake of the same ID
+    foreach (case_events[i]) begin
+      if (case_events[i].kind == CASE_WAKE) begin
+        foreach (case_wakes[k]) begin
+          if (!case_wakes[k].matched && case_wakes[k].id == int'(case_events[i].fragment.id) &&
+              case_wakes[k].at == base + case_events[i].at) begin
+            case_wakes[k].matched = 1'b1;
+            settled[i] = 1'b1;
+            break;
+          end
+        end
+      end
+    end
+    foreach (case_events[i]) begin
+      if (case_events[i].kind == CASE_WAKE && !settled.exists(i)) begin
+        found = -1;
+        foreach (case_wakes[k]) begin
+          if (found < 0 && !case_wakes[k].matched && case_wakes[k].id == int'(case_events[i].fragment.id)) begin
+            found = k;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("case %s line %0d: wake of ID 0x%03h expected in cycle %0d, none came", name,
+                         case_events[i].line, case_events[i].fragment.id, case_events[i].at));
+        end else begin
+          case_wakes[found].matched = 1'b1;
+          fail($sformatf("case %s line %0d: wake of ID 0x%03h expected in cycle %0d, came in cycle %0d", name,
+                         case_events[i].line, case_events[i].fragment.id, case_events[i].at,
+                         case_wakes[found].at - base));
+        end
+      end
+    end
+    foreach (case_wakes[k]) begin
+      if (!case_wakes[k].matched) begin
+        fail($sformatf("case %s: wake of ID 0x%03h in cycle %0d, which the case does not expect%s", name,
+                       case_wakes[k].id, case_wakes[k].at - base, case_wakes[k].at > base + end_at ?
+                       $sformatf(" (after its end in cycle %0d)", end_at) : ""));
+      end
+    end
+
+    passed = bench_errors + model_errors == errors_before;
+    note($sformatf("case %s: %s, intakes %0d, releases %0d, wakes %0d, end in cycle %0d", name,
+                   passed ? "PASS" : "FAIL", intakes, releases, wakes, end_at));
+  endtask
+
+  // Case files named in the index, one a line, in the index's folder
+  function automatic void read_index(string path, output string files[$]);
+    int fd;
+    int line_number;
+    string line;
+    string words[$];
+    string folder;
+    bit listed[string];
+    files.delete();
+    folder = "";
+    for (int i = path.len() - 1; i >= 0; i--) begin
+      if (path.getc(i) == "/") begin
+        folder = path.substr(0, i);
+        break;
+      end
+    end
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case index %s cannot be read", path));
+      return;
+    end
+    line_number = 0;
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      split_words(line, words);
+      if (words.size() == 0) begin
+        continue;
+      end
+      if (words.size() != 1 || words[0].len() < 5 || words[0].substr(words[0].len() - 4, words[0].len() - 1) != ".txt")
+          begin
+        fail($sformatf("%s line %0d not parsed: %s", path, line_number, chomp(line)));
+      end else if (listed.exists(words[0])) begin
+        fail($sformatf("%s line %0d: %s is listed twice", path, line_number, words[0]));
+      end else begin
+        listed[words[0]] = 1'b1;
+        files.push_back({folder, words[0]});
+      end
+    end
+    $fclose(fd);
+    if (files.size() == 0) begin
+      fail($sformatf("case index %s names no case", path));
+    end
+  endfunction
+
+  task automatic run_cases();
+    string files[$];
+    string single;
+    bit passed;
+    int count;
+    shader_on = 1'b0;
+    traffic_mode = TRAFFIC_OFF;
+    check_bounds = 1'b0;
+    if ($value$plusargs("case=%s", single)) begin
+      files.push_back(single);
+    end else begin
+      read_index("tests/cases/index.txt", files);
+    end
+    note($sformatf("cases: %0d directed cases", files.size()));
+    count = 0;
+    foreach (files[i]) begin
+      replay_case(files[i], passed);
+      if (passed) begin
+        count++;
+      end
+    end
+    note($sformatf("cases: %0d of %0d passed", count, files.size()));
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // End of run
   //--------------------------------------------------------------------------------------------
   bit finished = 1'b0;
@@ -2322,6 +2787,8 @@ module rop_tb;
   endfunction
 
   initial begin : main
+    string tests[$];
+    int start;
     for (int i = 0; i < 1024; i++) begin
       id_used[i] = 1'b0;
       hold_release[i] = 1'b0;
@@ -2342,19 +2809,31 @@ module rop_tb;
     seed_random(seed);
     sram_flip_armed = 1'b0;
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
-    case (test_name)
-      "workload": run_workload();
-      "overlap": run_overlap();
-      "latency": run_latency();
-      "reset_core": run_reset_core();
-      "reset_ahb": run_reset_ahb();
-      "ahb": run_ahb();
-      "protocol": run_protocol();
-      "reuse": run_reuse();
-      "parity": run_parity();
-      "group3": run_group3();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // Run the tests of a comma-separated list in order, in one simulation
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        tests.push_back(i > start ? test_name.substr(start, i - 1) : "");
+        start = i + 1;
+      end
+    end
+    foreach (tests[i]) begin
+      case (tests[i])
+        "workload": run_workload();
+        "overlap": run_overlap();
+        "latency": run_latency();
+        "reset_core": run_reset_core();
+        "reset_ahb": run_reset_ahb();
+        "ahb": run_ahb();
+        "protocol": run_protocol();
+        "reuse": run_reuse();
+        "parity": run_parity();
+        "group3": run_group3();
+        "cases": run_cases();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
     wait_cycles(4);
     finish_run();
   end
