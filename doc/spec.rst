@@ -759,18 +759,23 @@ that the slice cannot deadlock. The message model checks liveness directly. The 
 runs, from every reachable state, a continuation with no intake in which every woken fragment is
 released at once, and the slice must be empty within 24 cycles.
 
+The variants that must fail are searched on one thread, because with several threads the first
+error found can differ between runs (the variant without the release update of the decision also
+breaks the invariant that every blocking sample is held). The counts below are those of ``make
+model`` on the models with the slice's decision rule.
+
 .. csv-table:: Model checks (``make model``)
    :header: Check,Size,States,Result
 
    messages,"4 indices, 1 pixel, 2 samples","130,456",no error
    messages with two pixels,"3 indices, 2 pixels","337,544",no error
-   messages without the own-index test,as above,"2,982",release-table entry overwritten (R2)
-   pipeline,"3 indices, 2 entries, 2 lanes","916,153",no error
+   messages without the own-index test,as above,"9,293",release-table entry overwritten (R2)
+   pipeline,"3 indices, 2 entries, 2 lanes","913,509",no error
    pipeline with three samples,"3 samples, 1 lane, 1 entry","786,861",no error
-   pipeline without grant updates of I3 to I5,as pipeline,43,slice does not drain (R1)
-   pipeline without the release update of the decision,as pipeline,"2,123",slice does not drain (R1)
-   pipeline without the own-index test,as three samples,"11,738",release-table entry overwritten (R2)
-   pipeline without the mask of granted entries,as pipeline,57,grant of a fragment that is not waiting (R12)
+   pipeline without grant updates of I3 to I5,as pipeline,77,slice does not drain (R1)
+   pipeline without the release update of the decision,as pipeline,"2,763",slice does not drain (R1)
+   pipeline without the own-index test,as three samples,"61,977",release-table entry overwritten (R2)
+   pipeline without the mask of granted entries,as pipeline,77,grant of a fragment that is not waiting (R12)
 
 Each counterexample is a directed case in ``tests/cases``, written in block-port cycles with the
 wake cycles that the pipeline model predicts. The testbench replays every case that
@@ -797,10 +802,15 @@ list a folder, so ``make case-index``, which is part of ``make ci``, fails when 
 missing from the index. ``make case-check-negative`` shows the replay failing on a case with a wrong
 wake cycle.
 
-The pipeline model lets the R3 clears of a cycle reach the I5 decision of that cycle, which the slice
-does not do (see Read bypass). In ``r1_release_at_decision`` the model therefore wakes ID 0x010 in
-cycle 13, ahead of the older waiter 0x008, while the block wakes it in cycle 15, after 0x008 and
-within the contention bounds of the interface specification. The case is kept and fails. The same
+The first replay failed on ``r1_release_at_decision`` at line 7. The pipeline model then let the R3
+clears of a cycle reach the I5 decision of that cycle, so it woke ID 0x010 in cycle 13, ahead of the
+older waiter 0x008, while the block woke it in cycle 15, after 0x008. The slice does not take those
+clears into its decision (see Read bypass), which keeps release to wake at the 6 cycles of Pipeline.
+A trial slice that took them woke fragments 5 cycles after their release and failed the bench's
+reference model in 9 of its 12 runs. The cause was therefore the model, which now takes the clears
+of the decision cycle into the entry that the fragment takes and into the decision only when
+``DECISION_SEES_RELEASE`` is set, as it is not by default. Under that rule 0x010 becomes a waiter, and the
+oldest-eligible select takes 0x008 first, so the case now expects 0x010 in cycle 15. The same
 hazards are driven by the bench runs ``latency`` (R1 and R12) and ``reuse`` (R2).
 The models also showed the following, which this specification takes up.
 

@@ -34,6 +34,9 @@ pipeline_r2: EXPECT = release-table entry overwritten
 pipeline_r12: SETTINGS = MASK_GRANTED=false
 pipeline_r12: EXPECT = grant of a fragment that is not waiting
 
+# Search the variants on one thread, since with several threads the first error found can differ between runs
+messages_r2 pipeline_r1_grant pipeline_r1_release pipeline_r2 pipeline_r12: THREADS = 1
+
 $(CHECKS):
 	@mkdir -p $(BUILD)
 	@echo "model $@: generating from $(SOURCE) $(SETTINGS)"

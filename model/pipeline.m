@@ -9,6 +9,7 @@ const
   SINGLE_SAMPLE : false;
   GRANT_UPDATES_PIPELINE : true;
   RELEASE_UPDATES_DECISION : true;
+  DECISION_SEES_RELEASE : false;
   OWN_INDEX_TEST : true;
   MASK_GRANTED : true;
   MASK_PREVIOUS_GRANT : true;
@@ -247,6 +248,7 @@ var
   grant_pixel : Pixel;
   grant_coverage : Mask;
   decision_blocking : Mask;
+  decide_blocking : Mask;
   decision_depends : array [Entry] of boolean;
   unblocked : boolean;
   free_entry : EntryInput;
@@ -375,12 +377,20 @@ begin
   -- form the decision fragment's blocking samples (I5)
   if decision.valid then
     decision_blocking := Either(Without(decision.data, decision.cleared), decision.set);
+    decide_blocking := decision_blocking;
+
+    -- this cycle's release clears reach the entry that the fragment takes, and the grant decision only
+    -- with DECISION_SEES_RELEASE, since the slice decides on the clears of the cycles before
     if RELEASE_UPDATES_DECISION then
       decision_blocking := Without(decision_blocking, release_clear[decision.pixel]);
+      if DECISION_SEES_RELEASE then
+        decide_blocking := decision_blocking;
+      endif;
     endif;
     decision_depends := decision.depends;
   else
     undefine decision_blocking;
+    undefine decide_blocking;
     undefine decision_depends;
   endif;
 
@@ -419,7 +429,7 @@ begin
     grant_pixel := entry[chosen].pixel;
     grant_coverage := entry[chosen].coverage;
   elsif !full & decision.valid then
-    unblocked := decision_blocking = 0 & NoDepends(decision_depends);
+    unblocked := decide_blocking = 0 & NoDepends(decision_depends);
     if OWN_INDEX_TEST & own[decision.index] then
       unblocked := false;
     endif;
