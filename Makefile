@@ -47,6 +47,7 @@ include scripts/flat.mk
 include scripts/scanshift.mk
 include scripts/cases.mk
 include eco/eco.mk
+include scripts/handoff.mk
 
 # Full sign-off of both levels from the layout, with the own checks, continuing past a failed step
 SIGNOFF_OUT ?= build/signoff
