@@ -57,6 +57,6 @@ message model or the pipeline model) or the sign-off check that covers the fix.
    E7,Minor,"An unscanned new flop breaks full scan.","The new flop is a scan flop stitched into a slice chain, and the scan-shift simulations read the new chain length.","ECO ``make scanshift-slice``, ``make scanshift-top``"
    E8,Minor,"The documents lack the port timing of ``err_parity``, which entries are checked and when an injected error is seen. A flip of a coverage bit in mid-traffic hangs a pixel, so a bench run that goes on after the error cannot pass.","The interface specification gives the rule and its cycles. Each injection in the bench ends with a core reset, after which traffic is checked again.","ECO bench runs ``parity``, ``parity_cases``"
    E9,Minor,"The top is said to be both unchanged and repaired, and the plan has no sign-off for the ECO.","The top's RTL is unchanged. Its layout takes the new slice views in an ECO stage of its own, and both levels have an ECO sign-off configuration with the frozen limits, a ``[frozen]`` table, flat timing and the own checks.","ECO sign-off at both levels"
-   E10,Serious,"Even parity over the 20 data bits passes an all-zero word and a read of the wrong word.","Bit 31 gives odd parity over the 32-bit entry and its 7-bit index, so an all-zero or all-one word and a read of the wrong word with an odd number of address bits wrong are flagged.","ECO bench run ``parity_cases``"
+   E10,Serious,"Even parity over the 20 data bits passes an all-zero word and a read of the wrong word.","Bit 31 gives odd parity over the 32-bit entry and its 7-bit index, so a read of the wrong word with an odd number of address bits wrong is flagged, and so is an all-zero or all-one word at every index with an even number of ones (at the other indices those two words still pass).","ECO bench run ``parity_cases``"
    E11,Minor,"The new flop's reset source is unclear, and after a scan operation the in-flight flags hold shifted data, so reads of unwritten entries could flag.","The new flop takes the slice's registered core reset like every other flop. A core reset must follow any scan operation before traffic.","ECO four-state check"
    E12,Minor,"The documents still say that 12 bits are spare and that ``err_parity`` is tied low, and they do not give the entry's field order.","The specification and the interface specification give the entry layout and the ECO's rule once.","Documents"

@@ -197,8 +197,9 @@ slice's core reset, and ``gnt_valid`` stays low for as long. The release is appl
 entry as read. That slice stops waking fragments, and once its credits run out the block stops
 accepting groups, so the rule that every fragment is woken exactly once no longer holds until a
 core reset. ``STATUS.parity_error`` is set at most 16 ``hclk`` cycles after ``err_parity`` rises.
-A write of 1 to the bit clears it only once no slice holds an error, and ``hresetn`` clears it
-until the next status snapshot.
+A write of 1 clears the bit, but while a slice holds an error the next status snapshot sets it
+again, at most 16 ``hclk`` cycles later, so the bit stays clear only after the core reset.
+``hresetn`` clears it in the same way.
 
 An error injected into a stored entry is flagged by the release that reads it, if it is injected
 after the entry's grant and before its release reaches the slice. A flip before the grant is

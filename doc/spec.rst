@@ -672,8 +672,9 @@ Rule
 ~~~~
 
 The grant register writes bit 31 of the entry so that the 32 bits of the entry and the 7-bit index
-together hold an odd number of ones. Odd parity over the index as well flags an all-zero or all-one
-word and a read of the wrong word.
+together hold an odd number of ones. Taking the index in flags a read of the wrong word whenever an
+odd number of address bits are wrong, and an entry read as all zeros or all ones at every index with
+an even number of ones. At an index with an odd number of ones, those two words pass.
 
 A release read checks exactly the entries that R3 retires and that come from the table. An entry
 that R3 takes from the grant register's forward path is not checked, because the table's copy is
