@@ -2,7 +2,7 @@
 # The frozen RTL and bench stay as they are. The ECO's changes are patches that make applies to a copy.
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/parity.patch
+ECO_PATCHES := eco/parity.patch eco/parity_tb.patch
 ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv models/*.sv)) design.json designs/rop_slice.json
 
 .PHONY: eco-src
@@ -20,6 +20,19 @@ $(ECO_SRC)/patched.txt: $(call src,$(ECO_PATCHES) $(ECO_COPIED) eco/eco_design.p
 	done
 	python3 eco/eco_design.py $(ECO_SRC) design.json designs/rop_slice.json
 	sha1sum $(ECO_PATCHES) > $@
+
+# Reset four-state check of the patched RTL with the frozen design's script. The script works on
+# rtl/ beside its own folder, so it runs from a tree that links rtl/ to the copy.
+ECO_XCHECK := $(ECO_DIR)/xcheck
+
+.PHONY: xcheck-eco
+
+xcheck-eco: $(ECO_SRC)/patched.txt
+	rm -rf $(ECO_XCHECK)
+	mkdir -p $(ECO_XCHECK)/scripts
+	cp -r scripts/xcheck $(ECO_XCHECK)/scripts/
+	ln -s $(abspath $(ECO_SRC)/rtl) $(ECO_XCHECK)/rtl
+	bash $(ECO_XCHECK)/scripts/xcheck/run.sh
 
 # Patched slice netlist, synthesized with the frozen slice's settings. The ECO's sign-off compares its layout with it.
 ECO_SLICE := build/rop_slice_eco
@@ -39,17 +52,27 @@ eco_openroad = mkdir -p $(1)/logs && $(call level_env,$(2)) BUILD_DIR=$(1) $(5) 
     $(OPENROAD) -threads $(THREADS) -exit -no_init -log $(1)/logs/$(3).log flow/$(4).tcl > /dev/null \
     || (tail -20 $(1)/logs/$(3).log; exit 1)
 
-# The parity logic changes the error port and the parity bit of both entries of the release-table word
-PARITY_TARGETS := err_parity u_release_table.u_sram/wdata_in[31] u_release_table.u_sram/wdata_in[63]
+# The parity logic changes the error port, the wake port that the error gates, and the parity bit of both entries
+# of the release-table word
+PARITY_TARGETS := err_parity gnt_valid u_release_table.u_sram/wdata_in[31] u_release_table.u_sram/wdata_in[63]
+
+# The grant register keeps its function under the internal name that the gating frees the port name from
+PARITY_RENAMED := grant_valid$$_SDFF_PN0_=gnt_valid$$_SDFF_PN0_
+
+# The wake port's new gate takes the grant register's own output, because a buffer leaf of it leaves the port's
+# output budget 36 ps short at SS
+PARITY_ROOT_TAPS := gnt_valid$$_SDFF_PN0_
 
 $(ECO_SLICE)/1_cone.txt: $(ECO_SLICE)/1_synth.v build/rop_slice/7_eco.odb $(call src,flow/eco_cone.tcl $(FLOW_TCL))
 	$(call eco_openroad,$(ECO_SLICE),rop_slice,1_cone,eco_cone,ECO_NETLIST=$(ECO_SLICE)/1_synth.v \
-	    ECO_LAYOUT=build/rop_slice/7_eco.odb ECO_TARGETS="$(PARITY_TARGETS)" ECO_CELL_LIMIT=600 ECO_CONE=$@)
+	    ECO_LAYOUT=build/rop_slice/7_eco.odb ECO_TARGETS="$(PARITY_TARGETS)" ECO_RENAMED='$(PARITY_RENAMED)' \
+	    ECO_CELL_LIMIT=600 ECO_CONE=$@)
 
 $(ECO_SLICE)/8_1_patch.odb $(ECO_SLICE)/reports/8_1_patch.txt &: $(ECO_SLICE)/1_cone.txt build/rop_slice/7_eco.odb \
     $(call src,flow/eco_patch.tcl)
 	$(call eco_openroad,$(ECO_SLICE),rop_slice,8_1_patch,eco_patch,ECO_INPUT=build/rop_slice/7_eco.odb \
-	    ECO_CONE=$(ECO_SLICE)/1_cone.txt ECO_REPORT=$(ECO_SLICE)/reports/8_1_patch.txt ECO_CLOCK=clk ECO_STAGE=8_1_patch)
+	    ECO_CONE=$(ECO_SLICE)/1_cone.txt ECO_REPORT=$(ECO_SLICE)/reports/8_1_patch.txt ECO_CLOCK=clk ECO_STAGE=8_1_patch \
+	    ECO_ROOT_TAPS='$(PARITY_ROOT_TAPS)')
 
 # The new loads on nets within 40 ps of setup get a buffer of their own
 $(ECO_SLICE)/8_eco.odb $(ECO_SLICE)/8_eco.gds $(ECO_SLICE)/8_eco.spef &: $(ECO_SLICE)/8_1_patch.odb \
@@ -74,7 +97,8 @@ $(ECO_TOP)/8_eco.odb $(ECO_TOP)/8_eco.gds &: build/rop_top/7_eco.odb build/rop_t
     $(ECO_SLICE)/8_eco.gds $(call src,flow/eco_top.tcl flow/final_layout.tcl)
 	$(call eco_openroad,$(ECO_TOP),rop_top,8_eco,eco_top,BLOCK_LIBS=$(ECO_SLICE)/views/rop_slice_%corner%.lib \
 	    BLOCK_LEFS=$(ECO_SLICE)/views/rop_slice.lef BLOCK_GDS=$(ECO_SLICE)/8_eco.gds ECO_INPUT=build/rop_top/7_eco.odb \
-	    ECO_SPEF=build/rop_top/7_eco.spef ECO_STAGE=8_eco ECO_BLOCK_PINS=err_parity ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10)
+	    ECO_SPEF=build/rop_top/7_eco.spef ECO_STAGE=8_eco ECO_BLOCK_PINS="err_parity gnt_valid" \
+	    ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10)
 
 slice-parity-eco: $(ECO_SLICE)/8_eco.odb $(ECO_SLICE)/8_eco.gds $(ECO_VIEWS)
 top-parity-eco: $(ECO_TOP)/8_eco.odb $(ECO_TOP)/8_eco.gds
