@@ -75,11 +75,17 @@ $(ECO_SLICE)/8_1_patch.odb $(ECO_SLICE)/reports/8_1_patch.txt &: $(ECO_SLICE)/1_
 	    ECO_ROOT_TAPS='$(PARITY_ROOT_TAPS)')
 
 # The new loads on nets within 40 ps of setup get a buffer of their own
-$(ECO_SLICE)/8_eco.odb $(ECO_SLICE)/8_eco.gds $(ECO_SLICE)/8_eco.spef &: $(ECO_SLICE)/8_1_patch.odb \
+$(ECO_SLICE)/8_2_route.odb $(ECO_SLICE)/8_2_route.spef &: $(ECO_SLICE)/8_1_patch.odb \
     $(ECO_SLICE)/reports/8_1_patch.txt build/rop_slice/7_eco.spef $(call src,flow/eco_layout.tcl flow/final_layout.tcl)
-	$(call eco_openroad,$(ECO_SLICE),rop_slice,8_eco,eco_layout,ECO_INPUT=$(ECO_SLICE)/8_1_patch.odb \
-	    ECO_REPORT=$(ECO_SLICE)/reports/8_1_patch.txt ECO_SPEF=build/rop_slice/7_eco.spef ECO_STAGE=8_eco \
+	$(call eco_openroad,$(ECO_SLICE),rop_slice,8_2_route,eco_layout,ECO_INPUT=$(ECO_SLICE)/8_1_patch.odb \
+	    ECO_REPORT=$(ECO_SLICE)/reports/8_1_patch.txt ECO_SPEF=build/rop_slice/7_eco.spef ECO_STAGE=8_2_route \
 	    ECO_ISOLATE_SLACK=40 ECO_SETUP_MARGIN=10)
+
+# Repair on the first route's extracted wires what that route changed, with new cells alone
+$(ECO_SLICE)/8_eco.odb $(ECO_SLICE)/8_eco.gds $(ECO_SLICE)/8_eco.spef &: $(ECO_SLICE)/8_2_route.odb \
+    $(ECO_SLICE)/8_2_route.spef $(call src,flow/eco_repair.tcl flow/final_layout.tcl)
+	$(call eco_openroad,$(ECO_SLICE),rop_slice,8_eco,eco_repair,ECO_INPUT=$(ECO_SLICE)/8_2_route.odb \
+	    ECO_SPEF=$(ECO_SLICE)/8_2_route.spef ECO_STAGE=8_eco ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=10)
 
 # Slice views for the top from the ECO layout, one session a corner
 ECO_VIEWS := $(ECO_SLICE)/views/rop_slice.lef $(ECO_SLICE)/views/rop_slice_ss.lib $(ECO_SLICE)/views/rop_slice_ff.lib \
