@@ -379,13 +379,4 @@ report_worst_slack -min
 # Legalize the repair. The top's repair buffers at the south ports may have to leave the crowded mouth of the
 # centre channel by more than the legalizer's default reach of 500 sites and 100 rows, so the reach is given in um.
 detailed_placement -max_displacement {2000 400}
-
-# Mirror the slice's cells in this session, as its signed-off layout was made. The mirroring order follows the
-# session's heap (see flow/cts_mirror.tcl), which has repeated in every slice run, and the slice's layout from a
-# session of its own stopped its last ECO round's detailed route with 519 violations. The top mirrors in
-# flow/cts_mirror.tcl.
-if {$::env(MIRROR_IN_TREE)} {
-    optimize_mirroring
-    check_placement -verbose
-}
 save_stage 4_1_cts

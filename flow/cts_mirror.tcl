@@ -9,9 +9,7 @@ set reports $report_dir/4_cts
 # the order of a hash table keyed by the nets' addresses. After the threaded repair in the tree stage's session,
 # that order changed from run to run, and the top mirrored 9,730 to 9,732 cells from one placed database. A session
 # that has only read the database allocates the nets in the same way each time.
-if {!$::env(MIRROR_IN_TREE)} {
-    optimize_mirroring
-}
+optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

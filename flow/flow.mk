@@ -34,8 +34,6 @@ rop_slice_CLOCK_LAYERS := M3-M5
 rop_slice_BLOCK_GDS :=
 rop_slice_POST_ROUTE_REPAIR := 1
 rop_slice_GRT_SETUP_REPAIR := 1
-# The slice mirrors its cells in the tree stage's own session (see flow/cts.tcl)
-rop_slice_MIRROR_IN_TREE := 1
 
 # Top settings
 rop_top_SHORT := top
@@ -52,7 +50,6 @@ rop_top_SIGNAL_LAYERS := M2-M7
 rop_top_CLOCK_LAYERS := M4-M7
 rop_top_BLOCK_GDS := build/rop_slice/7_eco.gds
 rop_top_POST_ROUTE_REPAIR := 0
-rop_top_MIRROR_IN_TREE := 0
 # The top skips setup repair at global route: on the top of the ECO slice's views, its incremental reroute stopped
 # with GRT-0228 (an edge usage of 65535 at the die's south edge), and the setup misses there are left to the ECO
 rop_top_GRT_SETUP_REPAIR := 0
@@ -62,7 +59,7 @@ level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC=$($(1)_SDC) SHIFT_SDC=$($(1)_SH
     SCAN_CHAINS="$($(1)_SCAN_CHAINS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" BLOCK_LEFS="$($(1)_BLOCK_LEFS)" \
     SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) BLOCK_GDS="$($(1)_BLOCK_GDS)" \
     POST_ROUTE_REPAIR=$($(1)_POST_ROUTE_REPAIR) GRT_SETUP_REPAIR=$($(1)_GRT_SETUP_REPAIR) \
-    BLOCK_LATENCY=$($(1)_BLOCK_LATENCY) MIRROR_IN_TREE=$($(1)_MIRROR_IN_TREE)
+    BLOCK_LATENCY=$($(1)_BLOCK_LATENCY)
 
 # Run one OpenROAD stage: level, script, log name, more environment
 run_openroad = mkdir -p build/$(1)/logs && $(4) $(call level_env,$(1)) $(TIMER) -o build/$(1)/logs/$(3).time \
