@@ -47,6 +47,8 @@ cell area without macros. Every figure rests on the abstract SRAM models and is 
    35,rop_slice,"run 33 with the Vt swap on wires extracted in a session of its own, GDS, sign-off",+3.6,0,+0.6,0,0,"4,760",r13_view_slew_limits_top_tree_and_vt_swap
    36,rop_top,"views of run 35, register clusters of 30 um and leaf upsizing at the tree, last-round ECO changes, GDS, sign-off",+31.7,0,-19.4,0,0,"3,062",r13_view_slew_limits_top_tree_and_vt_swap
    37,rop_top,"run 36's last ECO round again with delay cells behind the far clock buffer, GDS, sign-off (SIGNOFF PASS)",+31.5,0,+8.4,0,0,"3,062",r13_view_slew_limits_top_tree_and_vt_swap
+   38,rop_slice,"clean layouts of commit 39d0087, mirroring in a session of its own; last ECO round stopped by DRT-1231, every net routed again (no GDS)",-5.3,,-16.0,,519,,r15_repeatable_tree_stage_and_model_cases
+   39,rop_top,"run 37's placement on run 35's views, mirroring in a session of its own, to the last ECO round and GDS",+31.5,0,+8.4,0,0,,r15_repeatable_tree_stage_and_model_cases
 
 Rows 8, 9 and 11 are the figures that the README gave before record r08. In rows 10 and 11, WNS and
 hold are sign-off's, with propagated clocks and extracted parasitics. Rows 12 to 24 and T1 are the
@@ -56,3 +58,7 @@ to 37 sign-off's cell area (row 32 leaves it out). Rows 35 and 37 pass sign-off.
 
 A ``make signoff`` from a clean checkout of commit 3e8f433 rebuilt runs 35 and 37 with equal
 sign-off figures at both levels (record r14_clean_checkout_signoff); it has no row of its own.
+
+Rows 38 and 39 give the flow's own figures after the last ECO round (row 38 after the Vt swap, with no
+TNS or overflow printed). Run 35's layout was signed off again with the locked outline goals and the
+bench's model cases (record r15).
