@@ -77,7 +77,8 @@ goals, the lock compared and the model cases in the bench (29 checks, record r15
 passes in both modes at SS and FF, both levels' scan chains shift in simulation, and the four-state
 reset check passes. The slice's utilization reading (floorplan 51.9% against 52%, routed 58.2%
 under a derived 65%) and the planned size (the measured one) are in the specification, and
-`signoff/pending` holds no row. The tree stage's mirroring now runs in a session of its own at both
+`signoff/pending` holds no row for the signed-off layouts (its rows are the current flow's slice and
+the parity ECO). The tree stage's mirroring now runs in a session of its own at both
 levels and repeats (record r15).
 
 Open: the current flow's slice misses in its last ECO round (run 38: detailed route stopped by
