@@ -51,7 +51,8 @@ include scripts/handoff.mk
 
 # Full sign-off of both levels from the layout, with the own checks, continuing past a failed step
 SIGNOFF_OUT ?= build/signoff
-SIGNOFF_STEPS := signoff-slice signoff-top flat scanshift-slice scanshift-top layout-report layout-stages xcheck
+SIGNOFF_STEPS := signoff-slice signoff-top flat scanshift-slice scanshift-top layout-report layout-stages xcheck \
+    $(ECO_SIGNOFF_STEPS) handoff
 
 .PHONY: signoff layouts signoff-slice signoff-top flat
 
@@ -67,7 +68,7 @@ signoff-slice:
 signoff-top:
 	$(SIGNOFF) run signoff/rop_top.toml --out $(SIGNOFF_OUT)/rop_top
 
-signoff: layouts
+signoff: layouts eco-layouts
 	@mkdir -p $(SIGNOFF_OUT); failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff step $$step"; \

@@ -714,6 +714,22 @@ views on its signed-off database and is repaired only where the new arcs need it
 ECO sign-off configuration with the frozen limits and a ``[frozen]`` table against its signed-off
 database.
 
+The top opens its signed-off layout from that layout's DEF on the new slice abstract, so that the
+slice master in its database carries the ECO slice's obstructions. It first checks that the new
+abstract has the signed-off abstract's outline and pin shapes. A changed slice output whose edge at
+a top load comes within 5% of the kit's 320 ps slew limit gets a buffer at the slice pin, since the
+slice's own driver is signed off and the top's wire to the status OR tree is long.
+
+ECO targets
+~~~~~~~~~~~
+
+Each ECO configuration states the ECO's targets as goals on the sign-off figures. No start cell may
+be moved, removed or resized at either level, since every existing cell stays locked and repair uses
+new cells only. The slice adds at most 600 cells, the cone stage's own limit (the plan's logic is
+about 100 cells before its repair buffers), and reroutes at most 1,000 nets. The top adds at most one
+buffer for each of its 16 changed slice outputs (``err_parity`` and ``gnt_valid`` of eight slices)
+and reroutes at most two nets for each.
+
 Verification
 ------------
 

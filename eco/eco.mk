@@ -99,10 +99,12 @@ $(ECO_SLICE)/views/rop_slice_%.lib $(ECO_SLICE)/views/rop_slice_%.latency &: $(E
 	$(call eco_openroad,$(ECO_SLICE),rop_slice,4_abstract_$*,abstract,VIEW_STAGE=8_eco VIEW_CORNER=$* CORNERS=$*)
 
 # Top on the new slice views, repaired only where the slices' error outputs need it
-$(ECO_TOP)/8_eco.odb $(ECO_TOP)/8_eco.gds &: build/rop_top/7_eco.odb build/rop_top/7_eco.spef $(ECO_VIEWS) \
+$(ECO_TOP)/8_eco.odb $(ECO_TOP)/8_eco.gds &: build/rop_top/7_eco.def build/rop_top/7_eco.spef $(ECO_VIEWS) \
+    build/rop_slice/views/rop_slice.lef \
     $(ECO_SLICE)/8_eco.gds $(call src,flow/eco_top.tcl flow/final_layout.tcl)
 	$(call eco_openroad,$(ECO_TOP),rop_top,8_eco,eco_top,BLOCK_LIBS=$(ECO_SLICE)/views/rop_slice_%corner%.lib \
-	    BLOCK_LEFS=$(ECO_SLICE)/views/rop_slice.lef BLOCK_GDS=$(ECO_SLICE)/8_eco.gds ECO_INPUT=build/rop_top/7_eco.odb \
+	    BLOCK_LEFS=$(ECO_SLICE)/views/rop_slice.lef BLOCK_GDS=$(ECO_SLICE)/8_eco.gds ECO_INPUT_DEF=build/rop_top/7_eco.def \
+	    FROZEN_BLOCK_LEFS=build/rop_slice/views/rop_slice.lef \
 	    ECO_SPEF=build/rop_top/7_eco.spef ECO_STAGE=8_eco ECO_BLOCK_PINS="err_parity gnt_valid" \
 	    ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10)
 
@@ -110,3 +112,32 @@ slice-parity-eco: $(ECO_SLICE)/8_eco.odb $(ECO_SLICE)/8_eco.gds $(ECO_VIEWS)
 top-parity-eco: $(ECO_TOP)/8_eco.odb $(ECO_TOP)/8_eco.gds
 
 .PHONY: slice-parity-eco top-parity-eco
+
+# Sign-off of the ECO layouts: the ECO configurations, and the frozen design's own checks on the ECO databases
+eco-layouts: slice-parity-eco top-parity-eco
+ECO_SIGNOFF_STEPS := signoff-slice-eco signoff-top-eco flat-eco scanshift-slice-eco scanshift-top-eco \
+    layout-report-eco xcheck-eco
+
+.PHONY: eco-layouts signoff-slice-eco signoff-top-eco flat-eco scanshift-slice-eco scanshift-top-eco \
+    layout-report-eco
+
+signoff-slice-eco:
+	$(SIGNOFF) run signoff/rop_slice_eco.toml --out $(SIGNOFF_OUT)/rop_slice_eco
+
+signoff-top-eco:
+	$(SIGNOFF) run signoff/rop_top_eco.toml --out $(SIGNOFF_OUT)/rop_top_eco
+
+flat-eco:
+	$(MAKE) flat FLAT_DIR=build/flat_eco FLAT_TOP_DB=$(ECO_TOP)/8_eco.odb FLAT_SLICE_DB=$(ECO_SLICE)/8_eco.odb \
+	    FLAT_TOP_SPEF=$(ECO_TOP)/8_eco.spef FLAT_SLICE_SPEF=$(ECO_SLICE)/8_eco.spef
+
+scanshift-slice-eco:
+	$(MAKE) scanshift-slice SCANSHIFT_SLICE_DB=$(ECO_SLICE)/8_eco.odb SCANSHIFT_DIR=build/scanshift_eco/rop_slice
+
+scanshift-top-eco:
+	$(MAKE) scanshift-top SCANSHIFT_SLICE_DB=$(ECO_SLICE)/8_eco.odb SCANSHIFT_TOP_DB=$(ECO_TOP)/8_eco.odb \
+	    SCANSHIFT_DIR=build/scanshift_eco/rop_top
+
+layout-report-eco:
+	$(MAKE) layout-report LAYOUT_REPORT_DIR=build/layout_check_eco LAYOUT_SLICE_DB=$(ECO_SLICE)/8_eco.odb \
+	    LAYOUT_TOP_DB=$(ECO_TOP)/8_eco.odb

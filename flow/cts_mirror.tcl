@@ -9,7 +9,41 @@ set reports $report_dir/4_cts
 # the order of a hash table keyed by the nets' addresses. After the threaded repair in the tree stage's session,
 # that order changed from run to run, and the top mirrored 9,730 to 9,732 cells from one placed database. A session
 # that has only read the database allocates the nets in the same way each time.
-optimize_mirroring
+#
+# A level with a mirror list replays it instead. The slice's list holds the 13,268 cells that the tool flipped in
+# run 35, whose layout is signed off; a session of its own flips 13,267 on the same placed database, all but
+# hold8212, and that one cell left the routed slice 80 ps further from setup (run 38). The list was written by
+# scripts/mirror_list.tcl from the databases before and after the tree stage's mirroring in run 35. Each listed
+# cell must have the master, place and orientation that the list gives, or the stage stops.
+if {[info exists ::env(MIRROR_LIST)] && $::env(MIRROR_LIST) ne ""} {
+    set block [ord::get_db_block]
+    set channel [open $::env(MIRROR_LIST)]
+    set flipped 0
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] eq "" || [string match "#*" $line]} {
+            continue
+        }
+        if {[llength $line] != 6} {
+            utl::error FLW 140 "$::env(MIRROR_LIST): unreadable line: $line"
+        }
+        lassign $line name master x y orient orient_after
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 141 "$::env(MIRROR_LIST): no cell $name in the placed database"
+        }
+        set found [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {$found ne [list $master $x $y $orient]} {
+            utl::error FLW 142 "$::env(MIRROR_LIST): $name is $found in the placed database, not $master $x $y $orient"
+        }
+        $inst setOrient $orient_after
+        $inst setLocation $x $y
+        incr flipped
+    }
+    close $channel
+    utl::info FLW 143 "mirrored $flipped cells from $::env(MIRROR_LIST)"
+} else {
+    optimize_mirroring
+}
 check_placement -verbose
 estimate_parasitics -placement
 

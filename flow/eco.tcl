@@ -369,11 +369,46 @@ utl::info FLW 103 "routing $ripped changed nets again"
 global_route -end_incremental
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# Route the changed nets. A pin left without an access point (DRT-1231) stops the router on nets that were not
-# touched, so in that case every wire is ripped up and routed again along the guides.
+# Route the changed nets. A pin left without an access point (DRT-1231) stops the router on a cell that was not
+# touched. The nets of that cell are then ripped up too and routed again, up to three times. The router's log is
+# teed into a string to read the pin's name, since the log file is not yet flushed when the error is caught.
+# Ripping up every wire, the stage's last answer, left the slice of commit 39d0087 with 519 violations and
+# 60 ps of setup lost.
 set drc_report $reports.drc.rpt
-if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-    utl::warn FLW 104 "detailed route stopped ($message), routing every net again"
+set routed 0
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+        set routed 1
+        break
+    }
+    set stuck {}
+    foreach {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+        set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+        if {$inst ne "NULL" && $inst ni $stuck} {
+            lappend stuck $inst
+        }
+    }
+    if {![llength $stuck]} {
+        utl::warn FLW 104 "detailed route stopped ($message) without a pin to free"
+        break
+    }
+    foreach inst $stuck {
+        set freed 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr freed
+            }
+        }
+        utl::warn FLW 104 "detailed route stopped ($message) at [$inst getName], routing its $freed nets again"
+    }
+}
+if {!$routed} {
+    utl::warn FLW 106 "detailed route still stopped, routing every net again"
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

@@ -1,13 +1,8 @@
 # Top ECO on new block views
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-open_stage $::env(ECO_INPUT)
-set stage $::env(ECO_STAGE)
-set reports $report_dir/$stage
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# Check that the new abstract has the outline and pin shapes of the block in the layout
+# Check that each new abstract has the outline and pin shapes of the signed-off block's abstract
 proc lef_pins {lef} {
     set channel [open $lef]
     set pins {}
@@ -28,32 +23,30 @@ proc lef_pins {lef} {
         }
     }
     close $channel
+    if {$size eq "" || ![llength $pins]} {
+        utl::error FLW 230 "$lef gives no outline or no pin shapes"
+    }
     return [list $size [lsort $pins]]
 }
-foreach lef $::env(BLOCK_LEFS) {
-    lassign [lef_pins $lef] size pins
-    set name [file rootname [file tail $lef]]
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} {
-        utl::error FLW 230 "the layout holds no block $name"
+foreach lef $::env(BLOCK_LEFS) frozen_lef $::env(FROZEN_BLOCK_LEFS) {
+    if {[lef_pins $lef] ne [lef_pins $frozen_lef]} {
+        utl::error FLW 231 "$lef differs from the signed-off $frozen_lef in its outline or pin shapes"
     }
-    set layout_pins {}
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend layout_pins [format "%s %s %.3f %.3f %.3f %.3f" [$mterm getName] [[$box getTechLayer] getName] \
-                    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-                    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-            }
-        }
-    }
-    set layout_size [format "%.3f %.3f" [expr {[$master getWidth] / double($dbu)}] \
-        [expr {[$master getHeight] / double($dbu)}]]
-    if {$size ne $layout_size || $pins ne [lsort $layout_pins]} {
-        utl::error FLW 231 "$lef differs from block $name in the layout in its outline or pin shapes"
-    }
-    utl::info FLW 232 "$lef has the outline and [llength $pins] pin shapes of block $name in the layout"
+    utl::info FLW 232 "$lef has the outline and [llength [lindex [lef_pins $lef] 1]] pin shapes of $frozen_lef"
 }
+
+# Open the signed-off layout from its DEF on the new block abstracts, so that the database's block masters carry
+# the new obstructions. The signed-off database holds the frozen abstracts, which a master swap cannot replace
+# under the same name.
+read_physical_views
+read_def $::env(ECO_INPUT_DEF)
+read_constraints $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set stage $::env(ECO_STAGE)
+set reports $report_dir/$stage
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Read the signed-off layout's extracted wires at each corner
 foreach corner {ss ff} {
@@ -118,13 +111,38 @@ set hold_slack [expr {min([worst_through $changed_pins min ff], [worst_through $
 utl::info FLW 235 [format "through the changed block pins: setup %.1f ps at SS, hold %.1f ps" \
     $setup_slack $hold_slack]
 
-# Repair only the cells and nets that the changed pins drive, when their paths need it
+# Find the changed pins' nets whose edge at a load comes within 5% of the kit's 320 ps limit. A slice drives its
+# error output from an INVx1, and across the top's wire to the error tree that edge reached 479 ps at SS.
+proc pin_slew {pin} {
+    set worst 0
+    foreach edge {rise fall} {
+        set worst [expr {max($worst, [[lindex [$pin vertices] 0] slew $edge max])}]
+    }
+    return $worst
+}
+set slew_limit [expr {0.95 * 320e-12}]
+set slow_nets {}
+foreach net [dict values $cone_nets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+            set slew [pin_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+            if {$slew > $slew_limit} {
+                dict set slow_nets [$net getName] $net
+                utl::info FLW 237 [format "%s: %.1f ps at %s" [$net getName] [expr {$slew * 1e12}] \
+                    [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+}
+
+# Repair only the cells and nets that the changed pins drive, when their paths or edges need it
 set cells_before {}
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set changed 0
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
+set timing_repair [expr {$setup_slack < $setup_margin || $hold_slack < $hold_margin}]
+if {$timing_repair || [dict size $slow_nets]} {
     remove_fillers
     proc net_signature {net} {
         set pins {}
@@ -145,25 +163,51 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
         }
     }
     global_route -start_incremental
-    set held {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $cone [$inst getName]]} {
-            $inst setDoNotTouch 1
-            lappend held $inst
+
+    # Drive each slow net's loads from a buffer at the block pin, since the block's own driver is signed off
+    set buffered 0
+    dict for {name net} $slow_nets {
+        set loads {}
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
         }
-    }
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && ![dict exists $cone_nets [$net getName]]} {
-            $net setDoNotTouch 1
-            lappend held $net
+        if {$driver eq "NULL"} {
+            utl::error FLW 238 "$name has no driver"
         }
+        lassign [$driver getAvgXY] found x y
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_slew_$buffered -net_name eco_slewnet_$buffered
+        incr buffered
     }
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization 90 -skip_buffer_removal
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
-        -max_utilization 90
-    foreach object $held {
-        $object setDoNotTouch 0
+    utl::info FLW 239 "buffered $buffered slow nets"
+
+    if {$timing_repair} {
+        set held {}
+        foreach inst [$block getInsts] {
+            if {![dict exists $cone [$inst getName]]} {
+                $inst setDoNotTouch 1
+                lappend held $inst
+            }
+        }
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && ![dict exists $cone_nets [$net getName]]} {
+                $net setDoNotTouch 1
+                lappend held $net
+            }
+        }
+        repair_design -slew_margin 10 -cap_margin 10
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization 90 -skip_buffer_removal
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+            -max_utilization 90
+        foreach object $held {
+            $object setDoNotTouch 0
+        }
     }
 
     # Place the new and resized cells around the others, which stay where they are
@@ -227,9 +271,15 @@ foreach inst [$block getInsts] {
         dict incr counts moved
     }
 }
+# Fill is taken out before the repair and placed again after it, so a fill cell is no removed cell
+set fill_removed 0
 foreach name [dict keys $cells_before] {
     if {[$block findInst $name] eq "NULL"} {
-        dict incr counts removed
+        if {[regexp {^(DECAP|FILLER)} [lindex [dict get $cells_before $name] 0]]} {
+            incr fill_removed
+        } else {
+            dict incr counts removed
+        }
     }
 }
 set channel [open $reports.changes.txt w]
@@ -237,6 +287,7 @@ dict for {key value} $counts {
     puts $channel "cells $key $value"
 }
 puts $channel "nets rerouted $changed"
+puts $channel "fill cells taken out for the repair $fill_removed"
 puts $channel [format "changed block pins setup %.1f ps at SS, hold %.1f ps before repair" \
     $setup_slack $hold_slack]
 close $channel

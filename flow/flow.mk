@@ -34,6 +34,8 @@ rop_slice_CLOCK_LAYERS := M3-M5
 rop_slice_BLOCK_GDS :=
 rop_slice_POST_ROUTE_REPAIR := 1
 rop_slice_GRT_SETUP_REPAIR := 1
+# The cells that the tree stage flips, as the tool chose them in run 35 (flow/cts_mirror.tcl)
+rop_slice_MIRROR_LIST := flow/rop_slice_mirror.txt
 
 # Top settings
 rop_top_SHORT := top
@@ -174,8 +176,8 @@ define route_rules
 build/$(1)/4_1_cts.odb: build/$(1)/3_place.odb $(call src,flow/cts.tcl)
 	$$(call run_openroad,$(1),cts,4_1_cts)
 
-build/$(1)/4_cts.odb: build/$(1)/4_1_cts.odb $(call src,flow/cts_mirror.tcl)
-	$$(call run_openroad,$(1),cts_mirror,4_cts)
+build/$(1)/4_cts.odb: build/$(1)/4_1_cts.odb $(call src,flow/cts_mirror.tcl $($(1)_MIRROR_LIST))
+	$$(call run_openroad,$(1),cts_mirror,4_cts,MIRROR_LIST=$($(1)_MIRROR_LIST))
 
 build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb $(call src,flow/global_route.tcl)
 	$$(call run_openroad,$(1),global_route,5_1_grt)

@@ -1,10 +1,10 @@
 # Hand-off views of the slice and the top
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
-HANDOFF_SLICE_DB ?= build/rop_slice/7_eco.odb
+HANDOFF_SLICE_DB ?= build/rop_slice_eco/8_eco.odb
 HANDOFF_SLICE_GDS ?= $(HANDOFF_SLICE_DB:.odb=.gds)
 HANDOFF_SLICE_VIEWS ?= $(dir $(HANDOFF_SLICE_DB))views
-HANDOFF_TOP_DB ?= build/rop_top/7_eco.odb
+HANDOFF_TOP_DB ?= build/rop_top_eco/8_eco.odb
 HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_DB:.odb=.gds)
 HANDOFF_CORNERS := ss ff tt
 HANDOFF_MODES := func shift

@@ -77,3 +77,25 @@ load_ff = 5.0
 start = "build/rop_slice/7_eco.odb"
 keep = ["outline", "pins", "pin_order", "placement"]
 reason = "the parity ECO adds cells around a locked layout, so that all eight instances and the top keep their floorplan"
+
+# The ECO's own targets (see the specification, Release-table parity ECO, ECO targets): at most the cone stage's own limit of 600 cells,
+# at most 1,000 nets rerouted, and no start cell moved, removed or resized
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000

@@ -122,3 +122,25 @@ reason = "bits 39 to 33 of each fragment lane are reserved and not read"
 start = "build/rop_top/7_eco.odb"
 keep = ["outline", "pins", "pin_order", "placement", "logic"]
 reason = "the top's RTL is unchanged, so it takes the new slice views and only timing repair"
+
+# The ECO's own targets (see the specification, Release-table parity ECO, ECO targets): at most one buffer for each of the 16 changed slice outputs,
+# at most two rerouted nets for each, and no start cell moved, removed or resized
+[[goal]]
+figure = "cells_added"
+max = 16
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 32
