@@ -40,6 +40,10 @@ foreach lef $::env(BLOCK_LEFS) frozen_lef $::env(FROZEN_BLOCK_LEFS) {
 # under the same name.
 read_physical_views
 read_def $::env(ECO_INPUT_DEF)
+
+# A DEF carries no global connection rules, so give the top's again, for the supply pins of the new cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 read_constraints $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

@@ -209,3 +209,15 @@ endef
 
 $(eval $(call route_rules,rop_slice))
 $(eval $(call route_rules,rop_top))
+
+# Show the tree stage stopping on a mirror list that gives one cell a wrong place. The target passes only when the
+# stage fails with FLW-0142.
+.PHONY: mirror-list-bad
+mirror-list-bad: build/rop_slice/4_1_cts.odb
+	rm -rf build/mirror_bad && mkdir -p build/mirror_bad/logs
+	cp build/rop_slice/4_1_cts.odb build/mirror_bad/
+	awk '!/^#/ && !done {$$3 = $$3 + 1; done = 1} {print}' $(rop_slice_MIRROR_LIST) > build/mirror_bad/list.txt
+	@if $(call level_env,rop_slice) BUILD_DIR=build/mirror_bad MIRROR_LIST=build/mirror_bad/list.txt \
+	    $(OPENROAD) -threads 1 -exit -no_init -log build/mirror_bad/logs/4_cts.log flow/cts_mirror.tcl > /dev/null; \
+	then echo "mirror-list-bad FAIL: the stage took a list with a wrong place"; exit 1; fi
+	@grep "FLW-0142" build/mirror_bad/logs/4_cts.log && echo "mirror-list-bad PASS: the stage stopped on the wrong place"
