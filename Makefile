@@ -51,8 +51,8 @@ include scripts/handoff.mk
 
 # Full sign-off of both levels from the layout, with the own checks, continuing past a failed step
 SIGNOFF_OUT ?= build/signoff
-SIGNOFF_STEPS := signoff-slice signoff-top flat scanshift-slice scanshift-top layout-report layout-stages xcheck \
-    $(ECO_SIGNOFF_STEPS) handoff
+FROZEN_SIGNOFF_STEPS := signoff-slice signoff-top flat scanshift-slice scanshift-top layout-report layout-stages xcheck
+SIGNOFF_STEPS := $(FROZEN_SIGNOFF_STEPS) eco-layouts $(ECO_SIGNOFF_STEPS) handoff
 
 .PHONY: signoff layouts signoff-slice signoff-top flat
 
@@ -68,10 +68,13 @@ signoff-slice:
 signoff-top:
 	$(SIGNOFF) run signoff/rop_top.toml --out $(SIGNOFF_OUT)/rop_top
 
-signoff: layouts eco-layouts
+# The frozen design is signed off even where the ECO's layouts fail; the steps that need them are then not run
+signoff: layouts
 	@mkdir -p $(SIGNOFF_OUT); failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff step $$step"; \
+	    case " $$failed " in *" eco-layouts "*) case " $(FROZEN_SIGNOFF_STEPS) " in *" $$step "*) ;; *) \
+	        echo "not run: eco-layouts failed"; failed="$$failed $$step"; continue;; esac;; esac; \
 	    $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	    tail -3 $(SIGNOFF_OUT)/$$step.log; \
 	done; \
