@@ -15,11 +15,13 @@ derated by 10%) and is an estimate.
 Views
 -----
 
-``make handoff`` builds the views of both levels from the routed databases into
+``make handoff`` builds the views of both levels from the parity ECO's routed databases
+(``build/rop_slice_eco/8_eco.odb`` and ``build/rop_top_eco/8_eco.odb``) into
 ``build/handoff/rop_slice`` and ``build/handoff/rop_top``, with a ``MANIFEST`` that lists each file's
-size and SHA-1. The layouts must be built first (``make layouts``). The source databases are make
-variables, so ``make handoff HANDOFF_SLICE_DB=... HANDOFF_TOP_DB=...`` builds the views of another
-layout, such as the parity ECO's.
+size and SHA-1. The layouts must be built first (``make layouts eco-layouts``); the hand-off never
+starts a rebuild, and a missing database stops it. The source databases are make variables, so
+``make handoff HANDOFF_SLICE_DB=build/rop_slice/7_eco.odb HANDOFF_TOP_DB=build/rop_top/7_eco.odb``
+builds the views of the frozen layouts.
 
 .. csv-table::
    :header: View,Files,Notes

@@ -120,7 +120,7 @@ The flow uses the tools installed on the machine and the ASAP7 platform under `$
 | `make slice-abstract` | the slice's LEF and Liberty views for the top, and its mean register clock latency at each corner |
 | `make slice-final`, `make top-final` | a level through clock tree, routing and fill to `build/LEVEL/6_final.gds` (the slice also with post-route repair) |
 | `make slice-eco`, `make top-eco` | the timing ECO on the finished layout in two rounds (`6_eco`, then `7_eco` from the first round's extracted wires, ending with a Vt swap of the paths within 5 ps of setup) to `build/LEVEL/7_eco.gds`, the layout that sign-off reads |
-| `make signoff` | both layouts and the slice views from a clean checkout, then `signoff run` at both levels and the own checks below, continuing past a failed step |
+| `make signoff` | both frozen layouts and the slice views from a clean checkout, then `signoff run` at both levels and the own checks below, then the ECO layouts and the same for them, and the hand-off views, continuing past a failed step (the ECO's steps are not run if its layouts fail) |
 | `make signoff-slice`, `make signoff-top` | the full `signoff run` of one level on its layout as it stands |
 | `make flat` | flat timing of `rop_top` with every slice copy in OpenSTA, func and shift at SS and FF, and the clock report by level |
 | `make scanshift-slice`, `make scanshift-top` | a shift through every scan chain of a level's final netlist (`make scanshift-bad` cuts a chain and must fail) |
@@ -134,7 +134,11 @@ The flow uses the tools installed on the machine and the ASAP7 platform under `$
 | `make eco-src` | the parity ECO's patches applied to a copy of the sources in `build/eco/src` |
 | `make slice-parity-eco`, `make top-parity-eco` | the parity ECO's layout stages on the signed-off databases, to `build/rop_slice_eco/8_eco.gds` and `build/rop_top_eco/8_eco.gds` |
 | `make xcheck-eco` | the four-state reset check of the patched RTL |
-| `make handoff` | GDS, LEF, Liberty at SS, FF and TT, netlists, SPEF and SDC of both levels in `build/handoff` (`HANDOFF_SLICE_DB`, `HANDOFF_TOP_DB` select the layouts) |
+| `make eco-layouts` | both ECO layouts (`slice-parity-eco`, then `top-parity-eco`) |
+| `make signoff-slice-eco`, `make signoff-top-eco` | the full `signoff run` of an ECO level (`signoff/rop_slice_eco.toml`, `signoff/rop_top_eco.toml`) |
+| `make flat-eco`, `make scanshift-slice-eco`, `make scanshift-top-eco`, `make layout-report-eco` | the own checks on the ECO databases, in folders of their own |
+| `make mirror-list-bad` | the slice's tree stage given a mirror list with one wrong place, which must stop it (FLW-0142) |
+| `make handoff` | GDS, LEF, Liberty at SS, FF and TT, netlists, SPEF and SDC of both levels of the ECO layouts in `build/handoff` (`HANDOFF_SLICE_DB`, `HANDOFF_TOP_DB` select other layouts) |
 | `make pin-table` | the pin order document, generated from the routed databases |
 
 `.ci/run` calls `make test`. A stage is redone when the content of one of its sources changes, so a
