@@ -115,8 +115,6 @@ top-parity-eco: $(ECO_TOP)/8_eco.odb $(ECO_TOP)/8_eco.gds
 
 # Sign-off of the ECO layouts: the ECO configurations, and the frozen design's own checks on the ECO databases
 eco-layouts: slice-parity-eco top-parity-eco
-ECO_SIGNOFF_STEPS := signoff-slice-eco signoff-top-eco flat-eco scanshift-slice-eco scanshift-top-eco \
-    layout-report-eco xcheck-eco
 
 .PHONY: eco-layouts signoff-slice-eco signoff-top-eco flat-eco scanshift-slice-eco scanshift-top-eco \
     layout-report-eco
