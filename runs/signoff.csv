@@ -15,6 +15,22 @@ rop_slice,setup_slack_ns,0.003554
 rop_slice,synth_cells,30781
 rop_slice,timed_endpoints,18528
 rop_slice,wire_length_um,261485
+rop_slice_eco,bench_cycles,2770
+rop_slice_eco,bench_fragments_per_cycle,8
+rop_slice_eco,bench_release_backlog_max,12
+rop_slice_eco,bench_stall_rate,0.563
+rop_slice_eco,cell_area_um2,4794.97
+rop_slice_eco,core_area_um2,10515.7
+rop_slice_eco,die_area_um2,11420.3
+rop_slice_eco,excepted_endpoints,0
+rop_slice_eco,exceptions,1
+rop_slice_eco,hold_slack_ns,0.006186
+rop_slice_eco,period_ns,1.176
+rop_slice_eco,power_mw,42.7713
+rop_slice_eco,setup_slack_ns,0.003782
+rop_slice_eco,synth_cells,30821
+rop_slice_eco,timed_endpoints,18539
+rop_slice_eco,wire_length_um,264899
 rop_top,bench_cycles,2770
 rop_top,bench_fragments_per_cycle,8
 rop_top,bench_release_backlog_max,12

@@ -27,10 +27,14 @@ The signed-off layouts are the slice of run 35 (flow of commit 6edfe7b, record
 with the current top flow from run 37's placement and run 35's slice views with the same slacks
 (record `runs/r15_repeatable_tree_stage_and_model_cases.rst`). An uninterrupted `make signoff` from a
 clean checkout of commit 3e8f433 rebuilt both of them with every sign-off figure (record
-`runs/r14_clean_checkout_signoff.rst`). Since commit 6cfd629 both levels mirror their cells in a
-session of their own, which repeats, and with that the flow lays out a different slice, whose last
-ECO round misses (run 38). `make signoff` therefore no longer rebuilds run 35's slice, and no clean
-run of the current flow has passed; this is open. Bench, coverage and mutation figures come from the
+`runs/r14_clean_checkout_signoff.rst`). Since commit a256a39 the slice's tree stage replays run 35's
+cell mirroring from a committed list, and the clean `make signoff` of commit 59cdf27 (runs 40 and
+41, record `runs/r16_mirror_replay_and_clean_run.rst`) rebuilt run 35's slice, with its flow figures at
+detailed route, post-route repair and the last ECO round (+3.6/+0.6 ps), and run 37's top, with its
+figures after the last ECO round (+31.5/+8.4 ps).
+That run took five hours to its layouts beside other runs, so its sign-off steps had not finished
+when this README was written; no clean `make signoff` of the current flow has finished, and this is
+open. Since commit d04d389 `make signoff` runs its steps side by side. Bench, coverage and mutation figures come from the
 CI run of commit 32355f9 (1,793 s from a fresh clone, beside other runs). Every timing, power and IR
 figure rests on the abstract SRAM models (typical views, derated by 10%) and is an estimate.
 
