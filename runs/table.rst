@@ -49,6 +49,9 @@ cell area without macros. Every figure rests on the abstract SRAM models and is 
    37,rop_top,"run 36's last ECO round again with delay cells behind the far clock buffer, GDS, sign-off (SIGNOFF PASS)",+31.5,0,+8.4,0,0,"3,062",r13_view_slew_limits_top_tree_and_vt_swap
    38,rop_slice,"clean layouts of commit 39d0087, mirroring in a session of its own; last ECO round stopped by DRT-1231, every net routed again (no GDS)",-5.3,,-16.0,,519,,r15_repeatable_tree_stage_and_model_cases
    39,rop_top,"run 37's placement on run 35's views, mirroring in a session of its own, to the last ECO round and GDS",+31.5,0,+8.4,0,0,,r15_repeatable_tree_stage_and_model_cases
+   40,rop_slice,"clean make signoff of commit 59cdf27: run 35's mirroring replayed, to the last ECO round and GDS",+3.6,,+0.6,,0,,r16_mirror_replay_and_clean_run
+   41,rop_top,"clean make signoff of commit 59cdf27 on run 40's views, to the last ECO round and GDS",+31.5,0,+8.4,,0,,r16_mirror_replay_and_clean_run
+   42,rop_slice_eco,"parity ECO on run 40's slice: 308 cells added, none moved; GDS, sign-off (SIGNOFF PASS)",+3.8,0,+6.2,,0,"4,795",r16_mirror_replay_and_clean_run
 
 Rows 8, 9 and 11 are the figures that the README gave before record r08. In rows 10 and 11, WNS and
 hold are sign-off's, with propagated clocks and extracted parasitics. Rows 12 to 24 and T1 are the
@@ -62,3 +65,6 @@ sign-off figures at both levels (record r14_clean_checkout_signoff); it has no r
 Rows 38 and 39 give the flow's own figures after the last ECO round (row 38 after the Vt swap, with no
 TNS or overflow printed). Run 35's layout was signed off again with the locked outline goals and the
 bench's model cases (record r15).
+
+Rows 40 and 41 give the flow's own figures after the last ECO round (no overflow printed at that
+stage); row 42 gives sign-off's setup at SS, hold at FF and cell area.

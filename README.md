@@ -35,7 +35,8 @@ figures after the last ECO round (+31.5/+8.4 ps).
 That run took five hours to its layouts beside other runs, so its sign-off steps had not finished
 when this README was written; no clean `make signoff` of the current flow has finished, and this is
 open. Since commit d04d389 `make signoff` runs its steps side by side. Bench, coverage and mutation figures come from the
-CI run of commit 32355f9 (1,793 s from a fresh clone, beside other runs). Every timing, power and IR
+CI run of commit 32355f9 (1,793 s from a fresh clone, beside other runs); the CI run of commit
+59cdf27 passed in 2,567 s beside the clean run. Every timing, power and IR
 figure rests on the abstract SRAM models (typical views, derated by 10%) and is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -63,7 +64,9 @@ figure rests on the abstract SRAM models (typical views, derated by 10%) and is 
 | Top static IR drop | at most 2.0% | 0.59%, 4.15 mV (estimate), 350.6 mW | run 37 |
 | Top scan chains, shift simulation | every chain shifts | 35 chains pass (`make scanshift-top`, 425 s) | run 37 |
 | Flat timing, both levels (`make flat`) | at least 0 | passes in both modes at SS and FF: setup +3.6 ps at SS, hold +0.6 ps at FF (was setup -34.3 ps in runs 29 and 30) | runs 35, 37 |
-| `make signoff` from a clean checkout | runs through and passes | commit 3e8f433 ran uninterrupted in 10,827 s at 8 threads and gave every sign-off figure of runs 35 and 37 (its own utilization bar, since replaced, failed). The current flow's slice misses in its last ECO round (run 38), so no clean run of it has passed (open) | record r14, run 38 |
+| `make signoff` from a clean checkout | runs through and passes | commit 3e8f433 ran uninterrupted in 10,827 s at 8 threads and gave every sign-off figure of runs 35 and 37. Commit 59cdf27 (runs 40 and 41) rebuilt both layouts with their flow figures in about five hours beside other runs; its sign-off steps had not finished when this was written, so no clean run of the current flow has passed (open) | records r14, r16 |
+| Slice parity ECO (`make slice-parity-eco`, `signoff/rop_slice_eco.toml`) | SIGNOFF PASS; at most 600 cells added, none moved, removed or resized, at most 1,000 nets rerouted | **SIGNOFF PASS**, 29 checks, the frozen table and the goals among them: 308 cells added, 0 moved, removed or resized, 684 nets rerouted; setup +0.0038 ns at SS, hold +0.0062 ns at FF, IR drop 0.62% (estimate), port skew 0.0415 ns | run 42 (on run 40's slice, commit 53e24d8) |
+| Top parity ECO (`make top-parity-eco`, `signoff/rop_top_eco.toml`) | SIGNOFF PASS; at most 16 cells added, none moved, removed or resized, at most 32 nets rerouted | not yet signed off: on run 41's top the stage buffered the four slow `err_parity` nets (444.8, 315.5, 319.7 and 478.8 ps edges) and was routing when this was written (open) | run 43 |
 | `FIGURE fragments_per_cycle` | at least 8.0 | 8.0 | bench run `workload` |
 | Stall rate, overlapping coverage | follows the depth | 0.563 | bench run `overlap` |
 | Intake to wake, release to wake | at most 8 and 7 cycles | 7 and 6, exact | bench run `latency` |
@@ -81,16 +84,18 @@ goals, the lock compared and the model cases in the bench (29 checks, record r15
 passes in both modes at SS and FF, both levels' scan chains shift in simulation, and the four-state
 reset check passes. The slice's utilization reading (floorplan 51.9% against 52%, routed 58.2%
 under a derived 65%) and the planned size (the measured one) are in the specification, and
-`signoff/pending` holds no row for the signed-off layouts (its rows are the current flow's slice and
-the parity ECO). The tree stage's mirroring now runs in a session of its own at both
-levels and repeats (record r15).
+`signoff/pending` holds no row for the signed-off layouts (its rows are the unfinished clean run and
+the top ECO's record). The tree stage's mirroring runs in a session of its own at both levels and
+repeats; the slice's replays run 35's flips from a committed list (`make mirror-list-bad` sees the
+stage stop on a wrong list), and a second build gave the same slice databases byte for byte through
+global route (record r16). **The slice's parity ECO is signed off: SIGNOFF PASS** on run 40's slice
+(run 42).
 
-Open: the current flow's slice misses in its last ECO round (run 38: detailed route stopped by
-DRT-1231, every net routed again, 519 violations, setup -5.3 ps and hold -16.0 ps), so `make
-signoff` from a clean checkout does not pass and does not rebuild run 35's slice; the top's port
-skew has 0.8 ps to spare at FF (0.0580 against 0.0588 ns, run 37); and the parity ECO, whose RTL and
-bench patches, layout stages, hand-off views and integration notes exist but whose sign-off has not
-passed (on run 35's database the slice ECO adds 308 cells, moves and removes none, and passes every sign-off check except the missing record row, setup +3.8 ps at SS and hold +6.2 ps at FF; flat timing and both scan-shift simulations pass on the ECO layouts; the top fails on the slew of two `err_parity` nets and on the slice abstract's obstructions, which its stage does not yet update).
+Open: no clean `make signoff` of the current flow has finished (run 40 and 41's layouts match runs 35
+and 37, its sign-off steps were still running); the top's parity ECO (run 43) has no sign-off yet,
+and `runs/signoff.csv` has no row for it; the top's port skew has 0.8 ps to spare at FF (0.0580
+against 0.0588 ns, run 37); and release 1.0, which needs one clean `make signoff` with both ECO
+levels passing, has not been made.
 
 Own checks outside CI, run by `make signoff`: `make layout-report` (utilization, channels and
 threshold-voltage mix; the slice's floorplan and routed utilization), `make layout-stages` (the cells
