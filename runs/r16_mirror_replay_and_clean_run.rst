@@ -115,3 +115,23 @@ sign-off) gave:
    figures: cells_added=308 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=684
             setup_slack_ns=0.003782 hold_slack_ns=0.006186 ir_drop_pct=0.623 port_skew_ns=0.0415 power_mw=42.771
    SIGNOFF PASS rop_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Top parity ECO on run 41's top (run 43)
+---------------------------------------
+
+A copy of run 41's top folder took ``make top-parity-eco`` with run 42's views. The new abstract had
+the outline and all 837 pin shapes of the signed-off one (FLW-0232). Four ``err_parity`` nets had
+edges at or over the 320 ps limit's 95% at a top load and got a buffer at the slice pin; the stage
+ended in 1,380 s:
+
+.. code-block:: text
+
+   FLW-0237 err_parity[0]: 444.8 ps at _29300_/C      err_parity[3]: 315.5 ps at wire7004/A
+            err_parity[4]: 319.7 ps at _29301_/A      err_parity[7]: 478.8 ps at _29302_/C
+   cells added 4, removed 0, resized 0, moved 0, nets rerouted 8, routing violations after repair 0
+   func ss max worst slack -13.4 ps (in the stage's session)   func ff min worst slack 9.9 ps
+
+The setup figure is the stage's own, read in one session with both corners loaded on the DEF-read
+database; the ECO's sign-off reads each corner alone. ``signoff run signoff/rop_top_eco.toml
+--record`` started at 03:22 and had not finished when this record was written, so the top ECO has
+no verdict here.

@@ -52,6 +52,7 @@ cell area without macros. Every figure rests on the abstract SRAM models and is 
    40,rop_slice,"clean make signoff of commit 59cdf27: run 35's mirroring replayed, to the last ECO round and GDS",+3.6,,+0.6,,0,,r16_mirror_replay_and_clean_run
    41,rop_top,"clean make signoff of commit 59cdf27 on run 40's views, to the last ECO round and GDS",+31.5,0,+8.4,,0,,r16_mirror_replay_and_clean_run
    42,rop_slice_eco,"parity ECO on run 40's slice: 308 cells added, none moved; GDS, sign-off (SIGNOFF PASS)",+3.8,0,+6.2,,0,"4,795",r16_mirror_replay_and_clean_run
+   43,rop_top_eco,"parity ECO on run 41's top with run 42's views: 4 buffers on err_parity nets, 8 nets rerouted; GDS (sign-off running)",-13.4,-20,+9.9,,0,,r16_mirror_replay_and_clean_run
 
 Rows 8, 9 and 11 are the figures that the README gave before record r08. In rows 10 and 11, WNS and
 hold are sign-off's, with propagated clocks and extracted parasitics. Rows 12 to 24 and T1 are the
@@ -67,4 +68,5 @@ TNS or overflow printed). Run 35's layout was signed off again with the locked o
 bench's model cases (record r15).
 
 Rows 40 and 41 give the flow's own figures after the last ECO round (no overflow printed at that
-stage); row 42 gives sign-off's setup at SS, hold at FF and cell area.
+stage); row 42 gives sign-off's setup at SS, hold at FF and cell area, and row 43 the flow's own
+figures after the top ECO stage, read in its session.

@@ -66,7 +66,7 @@ figure rests on the abstract SRAM models (typical views, derated by 10%) and is 
 | Flat timing, both levels (`make flat`) | at least 0 | passes in both modes at SS and FF: setup +3.6 ps at SS, hold +0.6 ps at FF (was setup -34.3 ps in runs 29 and 30) | runs 35, 37 |
 | `make signoff` from a clean checkout | runs through and passes | commit 3e8f433 ran uninterrupted in 10,827 s at 8 threads and gave every sign-off figure of runs 35 and 37. Commit 59cdf27 (runs 40 and 41) rebuilt both layouts with their flow figures in about five hours beside other runs; its sign-off steps had not finished when this was written, so no clean run of the current flow has passed (open) | records r14, r16 |
 | Slice parity ECO (`make slice-parity-eco`, `signoff/rop_slice_eco.toml`) | SIGNOFF PASS; at most 600 cells added, none moved, removed or resized, at most 1,000 nets rerouted | **SIGNOFF PASS**, 29 checks, the frozen table and the goals among them: 308 cells added, 0 moved, removed or resized, 684 nets rerouted; setup +0.0038 ns at SS, hold +0.0062 ns at FF, IR drop 0.62% (estimate), port skew 0.0415 ns | run 42 (on run 40's slice, commit 53e24d8) |
-| Top parity ECO (`make top-parity-eco`, `signoff/rop_top_eco.toml`) | SIGNOFF PASS; at most 16 cells added, none moved, removed or resized, at most 32 nets rerouted | not yet signed off: on run 41's top the stage buffered the four slow `err_parity` nets (444.8, 315.5, 319.7 and 478.8 ps edges) and was routing when this was written (open) | run 43 |
+| Top parity ECO (`make top-parity-eco`, `signoff/rop_top_eco.toml`) | SIGNOFF PASS; at most 16 cells added, none moved, removed or resized, at most 32 nets rerouted | not yet signed off: on run 41's top the stage buffered the four slow `err_parity` nets (444.8, 315.5, 319.7 and 478.8 ps edges): 4 cells added, 0 moved, removed or resized, 8 nets rerouted, 0 routing violations; the flow's own setup after the stage, -13.4 ps at SS, is read in the stage's session, not by sign-off. Its sign-off was running when this was written (open) | run 43 |
 | `FIGURE fragments_per_cycle` | at least 8.0 | 8.0 | bench run `workload` |
 | Stall rate, overlapping coverage | follows the depth | 0.563 | bench run `overlap` |
 | Intake to wake, release to wake | at most 8 and 7 cycles | 7 and 6, exact | bench run `latency` |
