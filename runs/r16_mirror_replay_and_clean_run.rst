@@ -122,7 +122,7 @@ Top parity ECO on run 41's top (run 43)
 A copy of run 41's top folder took ``make top-parity-eco`` with run 42's views. The new abstract had
 the outline and all 837 pin shapes of the signed-off one (FLW-0232). Four ``err_parity`` nets had
 edges at or over the 320 ps limit's 95% at a top load and got a buffer at the slice pin; the stage
-ended in 1,380 s:
+ended in 1,394 s:
 
 .. code-block:: text
 
