@@ -90,7 +90,22 @@ The top's stages (run 41) ended their last ECO round with run 37's figures, and 
             func ss max worst slack 31.5 ps     func ff min worst slack 8.4 ps     (run 37: +31.5/+8.4)
 
 Its sign-off steps started at 02:55, five hours after the start, one after the other in the order of
-commit 59cdf27; their results were not in when this record was written.
+commit 59cdf27. The first, ``signoff run signoff/rop_slice.toml`` on run 40, passed with run 35's
+figures (the clean clone has no lock beside it, so ``lock`` had nothing to compare there):
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 646 s
+   PASS  gatesim      24 of 24 items passed, 1212 s
+   PASS  drc          3 of 3 items passed, 1217 s
+   PASS  mutants      2 of 2 items passed, 1496 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... die_area_um2=11420 ... setup_slack_ns=0.003554 hold_slack_ns=0.000559 ...
+   SIGNOFF PASS rop_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The later steps (top, flat timing, scan shift, layout report, four-state check, then the ECO) had not
+finished when this record was written.
 
 Parity ECO on run 40's slice (run 42)
 -------------------------------------

@@ -32,8 +32,9 @@ cell mirroring from a committed list, and the clean `make signoff` of commit 59c
 41, record `runs/r16_mirror_replay_and_clean_run.rst`) rebuilt run 35's slice, with its flow figures at
 detailed route, post-route repair and the last ECO round (+3.6/+0.6 ps), and run 37's top, with its
 figures after the last ECO round (+31.5/+8.4 ps).
-That run took five hours to its layouts beside other runs, so its sign-off steps had not finished
-when this README was written; no clean `make signoff` of the current flow has finished, and this is
+That run took five hours to its layouts beside other runs; its slice sign-off passed again with
+run 35's figures (SIGNOFF PASS, setup +0.0036 ns, hold +0.0006 ns), and its later steps had not
+finished when this README was written; no clean `make signoff` of the current flow has finished, and this is
 open. Since commit d04d389 `make signoff` runs its steps side by side. Bench, coverage and mutation figures come from the
 CI run of commit 32355f9 (1,793 s from a fresh clone, beside other runs); the CI run of commit
 59cdf27 passed in 2,567 s beside the clean run. Every timing, power and IR
