@@ -55,6 +55,9 @@ include scripts/handoff.mk
 # thread count, so running steps side by side changes no database.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 3
+# Flags for every level's signoff run: SIGNOFF_FLAGS=--release makes each of them a release run, in which nothing
+# may be open
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEP_DIR := $(SIGNOFF_OUT)/steps
 
 # Steps in the order of their priority: the longest chain (slice, top, top ECO, its sign-off) first
@@ -94,10 +97,10 @@ flat:
 	$(MAKE) -j4 flat-timing clock-report
 
 signoff-slice:
-	$(SIGNOFF) run signoff/rop_slice.toml --out $(SIGNOFF_OUT)/rop_slice
+	$(SIGNOFF) run signoff/rop_slice.toml --out $(SIGNOFF_OUT)/rop_slice $(SIGNOFF_FLAGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/rop_top.toml --out $(SIGNOFF_OUT)/rop_top
+	$(SIGNOFF) run signoff/rop_top.toml --out $(SIGNOFF_OUT)/rop_top $(SIGNOFF_FLAGS)
 
 # One step: its log, and a status file that says passed, failed or not run
 $(SIGNOFF_STEPS:%=$(SIGNOFF_STEP_DIR)/%.status): $(SIGNOFF_STEP_DIR)/%.status:

@@ -120,10 +120,10 @@ eco-layouts: slice-parity-eco top-parity-eco
     layout-report-eco
 
 signoff-slice-eco:
-	$(SIGNOFF) run signoff/rop_slice_eco.toml --out $(SIGNOFF_OUT)/rop_slice_eco
+	$(SIGNOFF) run signoff/rop_slice_eco.toml --out $(SIGNOFF_OUT)/rop_slice_eco $(SIGNOFF_FLAGS)
 
 signoff-top-eco:
-	$(SIGNOFF) run signoff/rop_top_eco.toml --out $(SIGNOFF_OUT)/rop_top_eco
+	$(SIGNOFF) run signoff/rop_top_eco.toml --out $(SIGNOFF_OUT)/rop_top_eco $(SIGNOFF_FLAGS)
 
 flat-eco:
 	$(MAKE) flat FLAT_DIR=build/flat_eco FLAT_TOP_DB=$(ECO_TOP)/8_eco.odb FLAT_SLICE_DB=$(ECO_SLICE)/8_eco.odb \

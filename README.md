@@ -130,7 +130,7 @@ The flow uses the tools installed on the machine and the ASAP7 platform under `$
 | `make slice-abstract` | the slice's LEF and Liberty views for the top, and its mean register clock latency at each corner |
 | `make slice-final`, `make top-final` | a level through clock tree, routing and fill to `build/LEVEL/6_final.gds` (the slice also with post-route repair) |
 | `make slice-eco`, `make top-eco` | the timing ECO on the finished layout in two rounds (`6_eco`, then `7_eco` from the first round's extracted wires, ending with a Vt swap of the paths within 5 ps of setup) to `build/LEVEL/7_eco.gds`, the layout that sign-off reads |
-| `make signoff` | from a clean checkout: both frozen layouts and the slice views, `signoff run` at both levels and the own checks below, the parity ECO's layouts and the same for them, and the hand-off views. Each step runs in a make of its own once the steps that it needs have passed, up to `SIGNOFF_JOBS` (3) side by side, and a failed step stops only the steps that need it; each step's log and status are in `build/signoff` |
+| `make signoff` | from a clean checkout: both frozen layouts and the slice views, `signoff run` at both levels and the own checks below, the parity ECO's layouts and the same for them, and the hand-off views. Each step runs in a make of its own once the steps that it needs have passed, up to `SIGNOFF_JOBS` (3) side by side, and a failed step stops only the steps that need it; each step's log and status are in `build/signoff`. `make signoff SIGNOFF_FLAGS=--release` makes every level's `signoff run` a release run, in which nothing may be open |
 | `make signoff-slice`, `make signoff-top` | the full `signoff run` of one level on its layout as it stands |
 | `make flat` | flat timing of `rop_top` with every slice copy in OpenSTA, func and shift at SS and FF, and the clock report by level |
 | `make scanshift-slice`, `make scanshift-top` | a shift through every scan chain of a level's final netlist (`make scanshift-bad` cuts a chain and must fail) |
