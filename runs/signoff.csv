@@ -48,3 +48,20 @@ rop_top,setup_slack_ns,0.031507
 rop_top,synth_cells,16207
 rop_top,timed_endpoints,13288
 rop_top,wire_length_um,245212
+rop_top_eco,bench_cycles,2770
+rop_top_eco,bench_fragments_per_cycle,8
+rop_top_eco,bench_release_backlog_max,12
+rop_top_eco,bench_stall_rate,0.563
+rop_top_eco,cell_area_um2,3063.08
+rop_top_eco,core_area_um2,122547
+rop_top_eco,die_area_um2,124153
+rop_top_eco,excepted_endpoints,782
+rop_top_eco,exceptions,15
+rop_top_eco,hold_slack_ns,0.008357
+rop_top_eco,max_delays_ns,13.676
+rop_top_eco,period_ns,1.176
+rop_top_eco,power_mw,351.459
+rop_top_eco,setup_slack_ns,0.031507
+rop_top_eco,synth_cells,16207
+rop_top_eco,timed_endpoints,13288
+rop_top_eco,wire_length_um,245207
