@@ -53,6 +53,11 @@ cell area without macros. Every figure rests on the abstract SRAM models and is 
    41,rop_top,"clean make signoff of commit 59cdf27 on run 40's views, to the last ECO round and GDS",+31.5,0,+8.4,,0,,r16_mirror_replay_and_clean_run
    42,rop_slice_eco,"parity ECO on run 40's slice: 308 cells added, none moved; GDS, sign-off (SIGNOFF PASS)",+3.8,0,+6.2,,0,"4,795",r16_mirror_replay_and_clean_run
    43,rop_top_eco,"parity ECO on run 41's top with run 42's views: 4 buffers on err_parity nets, 8 nets rerouted; GDS (sign-off running)",-13.4,-20,+9.9,,0,,r16_mirror_replay_and_clean_run
+   44,rop_slice,"clean make signoff of commit e6fe452 (exit 0, 12,468 s for every step): run 40's databases byte for byte, sign-off SIGNOFF PASS",+3.6,,+0.6,,0,"4,760",r17_clean_run_and_repeat_build
+   45,rop_top,"clean make signoff of commit e6fe452 on run 44's views: sign-off SIGNOFF PASS",+31.5,,+8.4,,0,"3,063",r17_clean_run_and_repeat_build
+   46,rop_slice_eco,"parity ECO in the clean run on run 44's slice: 308 cells added, none moved; SIGNOFF PASS",+3.8,,+6.2,,0,"4,795",r17_clean_run_and_repeat_build
+   47,rop_top_eco,"parity ECO in the clean run on run 45's top: 4 buffers, 8 nets rerouted by the stage (13 by sign-off's count); SIGNOFF PASS with its record row",+31.5,,+8.4,,0,"3,063",r17_clean_run_and_repeat_build
+   48,both,"second make layouts of commit e6fe452: every database equal to runs 44 and 45, the GDS but for their dates",,,,,,,r17_clean_run_and_repeat_build
 
 Rows 8, 9 and 11 are the figures that the README gave before record r08. In rows 10 and 11, WNS and
 hold are sign-off's, with propagated clocks and extracted parasitics. Rows 12 to 24 and T1 are the
@@ -70,3 +75,6 @@ bench's model cases (record r15).
 Rows 40 and 41 give the flow's own figures after the last ECO round (no overflow printed at that
 stage); row 42 gives sign-off's setup at SS, hold at FF and cell area, and row 43 the flow's own
 figures after the top ECO stage, read in its session.
+
+Rows 44 to 47 give sign-off's setup at SS, hold at FF and cell area (row 44 and 45's setup and hold
+are also the flow's own after the last ECO round); row 48 compares databases only.

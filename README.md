@@ -22,23 +22,20 @@ scoreboard queues' room, the slice's worst setup loop at global route (record
 `runs/r08_grant_loop_and_first_top.rst`). After freeze, an RTL change needs a reason from a report,
 a review or a failing test.
 
-The signed-off layouts are the slice of run 35 (flow of commit 6edfe7b, record
-`runs/r13_view_slew_limits_top_tree_and_vt_swap.rst`) and the top of run 37, which run 39 rebuilt
-with the current top flow from run 37's placement and run 35's slice views with the same slacks
-(record `runs/r15_repeatable_tree_stage_and_model_cases.rst`). An uninterrupted `make signoff` from a
-clean checkout of commit 3e8f433 rebuilt both of them with every sign-off figure (record
-`runs/r14_clean_checkout_signoff.rst`). Since commit a256a39 the slice's tree stage replays run 35's
-cell mirroring from a committed list, and the clean `make signoff` of commit 59cdf27 (runs 40 and
-41, record `runs/r16_mirror_replay_and_clean_run.rst`) rebuilt run 35's slice, with its flow figures at
-detailed route, post-route repair and the last ECO round (+3.6/+0.6 ps), and run 37's top, with its
-figures after the last ECO round (+31.5/+8.4 ps).
-That run took five hours to its layouts beside other runs; its slice sign-off passed again with
-run 35's figures (SIGNOFF PASS, setup +0.0036 ns, hold +0.0006 ns), and its later steps had not
-finished when this README was written; no clean `make signoff` of the current flow has finished, and this is
-open. Since commit d04d389 `make signoff` runs its steps side by side. Bench, coverage and mutation figures come from the
-CI run of commit 32355f9 (1,793 s from a fresh clone, beside other runs); the CI run of commit
-59cdf27 passed in 2,567 s beside the clean run. Every timing, power and IR
-figure rests on the abstract SRAM models (typical views, derated by 10%) and is an estimate.
+The signed-off layouts are those of the clean `make signoff THREADS=8` of commit e6fe452 (runs 44
+to 47, record `runs/r17_clean_run_and_repeat_build.rst`): it started from an empty build folder,
+ran every step (both frozen layouts, the parity ECO's layouts, `signoff run` at all four levels, flat
+timing, scan shift, the four-state check, the layout reports and the hand-off views) and exited 0
+in 12,468 s (3 h 28 min, beside the CI run for its first 20 minutes and a second build). It gave
+SIGNOFF PASS for `rop_slice`, `rop_top` and `rop_slice_eco`, with the figures of runs 35, 37 and 42,
+and SIGNOFF OPEN for `rop_top_eco`, whose only open check was `record` (no row yet in
+`runs/signoff.csv`); a sign-off of a copy of that build with `--record` wrote the row, and the run
+again with the row committed gave SIGNOFF PASS with 30 checks (record r17). A second `make layouts` of the same
+commit (run 48) wrote every database of both levels byte for byte, from synthesis to the last ECO
+round. Bench, coverage and mutation figures come from the CI run of commit 32355f9 (1,793 s from a
+fresh clone, beside other runs); the CI run of commit e6fe452 passed in 1,230 s beside the clean
+run. Every timing, power and IR figure rests on the abstract SRAM models (typical views, derated by
+10%) and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,26 +45,27 @@ figure rests on the abstract SRAM models (typical views, derated by 10%) and is 
 | Block cells | about 262,500, the measured size (estimate 200,000) | 262,503 (8 x 30,786 + 16,215) | runs 15, 19 |
 | Slice outline | 52% utilization, near-square | core 102.492 x 102.600 um, die 106.812 x 106.920 um | run 15 |
 | Slice utilization | floorplan 52% (own tolerance 1 point); routed at most 65% (derived in the specification) | floorplan 51.9% (scan netlist cells and macros over the core), routed 58.2% (52.0% of the core outside the macros) | run 35 |
-| Outline goals of the locked limits | slice die at most 11,421 um2, top at most 124,154 um2 | slice die 11,420 um2, goal passed in the slice's sign-off of run 35 (record r15); top die 495.504 x 250.560 = 124,153.5 um2, unchanged since run 24, not yet through a sign-off run with the goal (run 39's was stopped by the out-of-memory killer after its LVS check passed) | runs 35, 39 |
+| Outline goals of the locked limits | slice die at most 11,421 um2, top at most 124,154 um2 | slice die 11,420 um2 and top die 495.504 x 250.560 = 124,153.5 um2: both goals pass in the clean run's sign-off (slice 1 of 1, top 2 of 2) | runs 44, 45 |
 | Top outline | two rows of four, channels at most 12 um | die 495.504 x 250.560 um, core 493.344 x 248.400 um, channels 11.124 um | run 24 |
 | SLVT share | at most 35% of cells | slice 4.6%, top 1.8% on the final layouts | runs 35, 37 |
-| Slice sign-off (`make signoff-slice`, func and shift) | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass, the record among them (`runs/signoff.csv`) | run 35 |
-| Slice setup and hold at sign-off | at least 0 | setup +0.0036 ns at SS, hold +0.0006 ns at FF | run 35 |
-| Slice slew, capacitance, clock slew, port skew | sign-off limits | all pass: worst slew 0.286 ns at SS, clock slew 49.3 ps at TT, port skew 0.0416 ns at SS | run 35 |
-| Slice static IR drop | at most 1.0% | 0.62%, 4.36 mV (estimate), 42.7 mW | run 35 |
-| Slice scan chains, shift simulation | every chain shifts | 4 chains of 844, 843, 844 and 843 flops pass (173 s) | run 35 |
+| Slice sign-off (`make signoff-slice`, func and shift) | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass, the goals and the record among them (`runs/signoff.csv`); `lock` has nothing to compare in a clone without the locked files beside it, and `signoff lock` passes in the project's checkout | run 44 (run 35's figures) |
+| Slice setup and hold at sign-off | at least 0 | setup +0.0036 ns at SS, hold +0.0006 ns at FF | runs 35, 44 |
+| Slice slew, capacitance, clock slew, port skew | sign-off limits | all pass: clock slew 49.3 ps at TT, port skew 0.0416 ns at SS | runs 35, 44 |
+| Slice static IR drop | at most 1.0% | 0.62%, 4.36 mV (estimate), 42.7 mW | runs 35, 44 |
+| Slice scan chains, shift simulation | every chain shifts | 4 chains of 844, 843, 844 and 843 flops pass (64 s) | run 44 |
 | Slice views for the top | one session a corner, no driving cell | LEF, Liberty at SS, FF and TT, the slice's mean register clock latency, and a 320 ps slew limit on each of the 98 data inputs | run 35 |
 | Top clock tree | balanced against the slice views, slices lined up with the top | registers within -21.6 to +41.3 ps of the mean after balancing, slices within 8.9 ps of the top's mean (estimated); 468 hold buffers at the tree (1,685 in run 30); in flat timing the slice copies' means lie 11.3 ps before to 12.9 ps after the top's | run 36 |
 | Top routing and GDS | no overflow, no violations | global route 0 overflow, detailed route and both ECO rounds 0 violations, GDS with the slice GDS merged | runs 36, 37 |
-| Top sign-off (`make signoff-top`, func and shift) | SIGNOFF PASS | **SIGNOFF PASS**: 30 checks pass, the levels check on the slice's passing run and the record among them (1,641 s; the run with `--record` before it passed its 29) | run 37 |
-| Top setup and hold at sign-off | at least 0 | setup +0.0315 ns at SS, hold +0.0084 ns at FF | run 37 |
-| Top port skew, slew and clock slew | 0.0588 ns, 0.32 ns, 60 ps | port skew 0.0541 ns at SS and 0.0580 ns at FF, worst slew 0.285 ns at SS (slice pins now limited), clock slew 49.9 ps at TT | run 37 |
-| Top static IR drop | at most 2.0% | 0.59%, 4.15 mV (estimate), 350.6 mW | run 37 |
-| Top scan chains, shift simulation | every chain shifts | 35 chains pass (`make scanshift-top`, 425 s) | run 37 |
-| Flat timing, both levels (`make flat`) | at least 0 | passes in both modes at SS and FF: setup +3.6 ps at SS, hold +0.6 ps at FF (was setup -34.3 ps in runs 29 and 30) | runs 35, 37 |
-| `make signoff` from a clean checkout | runs through and passes | commit 3e8f433 ran uninterrupted in 10,827 s at 8 threads and gave every sign-off figure of runs 35 and 37. Commit 59cdf27 (runs 40 and 41) rebuilt both layouts with their flow figures in about five hours beside other runs; its sign-off steps had not finished when this was written, so no clean run of the current flow has passed (open) | records r14, r16 |
-| Slice parity ECO (`make slice-parity-eco`, `signoff/rop_slice_eco.toml`) | SIGNOFF PASS; at most 600 cells added, none moved, removed or resized, at most 1,000 nets rerouted | **SIGNOFF PASS**, 29 checks, the frozen table and the goals among them: 308 cells added, 0 moved, removed or resized, 684 nets rerouted; setup +0.0038 ns at SS, hold +0.0062 ns at FF, IR drop 0.62% (estimate), port skew 0.0415 ns | run 42 (on run 40's slice, commit 53e24d8) |
-| Top parity ECO (`make top-parity-eco`, `signoff/rop_top_eco.toml`) | SIGNOFF PASS; at most 16 cells added, none moved, removed or resized, at most 32 nets rerouted | not yet signed off: on run 41's top the stage buffered the four slow `err_parity` nets (444.8, 315.5, 319.7 and 478.8 ps edges): 4 cells added, 0 moved, removed or resized, 8 nets rerouted, 0 routing violations; the flow's own setup after the stage, -13.4 ps at SS, is read in the stage's session, not by sign-off. Its sign-off was running when this was written (open) | run 43 |
+| Top sign-off (`make signoff-top`, func and shift) | SIGNOFF PASS | **SIGNOFF PASS**: 29 checks pass, the levels check on the slice's passing run, the goals and the record among them (2,635 s beside other steps) | run 45 (run 37's figures) |
+| Top setup and hold at sign-off | at least 0 | setup +0.0315 ns at SS, hold +0.0084 ns at FF | runs 37, 45 |
+| Top port skew, slew and clock slew | 0.0588 ns, 0.32 ns, 60 ps | port skew 0.0580 ns at FF (0.8 ps to spare), clock slew 49.9 ps at TT | runs 37, 45 |
+| Top static IR drop | at most 2.0% | 0.59%, 4.15 mV (estimate), 350.6 mW | runs 37, 45 |
+| Top scan chains, shift simulation | every chain shifts | 35 chains pass (`make scanshift-top`, 651 s; 674 s on the ECO) | runs 45, 47 |
+| Flat timing, both levels (`make flat`, `make flat-eco`) | at least 0 | frozen: setup +3.6 ps at SS, hold +0.6 ps at FF; ECO: setup +3.8 ps at SS, hold +5.3 ps at FF; both modes at SS and FF pass | runs 44 to 47 |
+| `make signoff` from a clean checkout | runs through and passes | commit e6fe452: exit 0 in 12,468 s at 8 threads, every step passed (frozen and ECO layouts, four sign-offs, flat timing, scan shift, four-state check, layout reports, hand-off views); `rop_top_eco` was SIGNOFF OPEN on `record` only, its row then missing | runs 44 to 47, record r17 |
+| Repeatable flow | a stage run again on the same inputs at the pinned thread count writes the same database | a second build of commit e6fe452 wrote every database of both levels, synthesis to the last ECO round, byte for byte; the GDS files differ only in their dates | run 48, record r17 |
+| Slice parity ECO (`make slice-parity-eco`, `signoff/rop_slice_eco.toml`) | SIGNOFF PASS; at most 600 cells added, none moved, removed or resized, at most 1,000 nets rerouted | **SIGNOFF PASS**, 29 checks, the frozen table and the goals among them: 308 cells added, 0 moved, removed or resized, 684 nets rerouted; setup +0.0038 ns at SS, hold +0.0062 ns at FF, IR drop 0.62% (estimate), port skew 0.0415 ns | run 46 (run 42's figures) |
+| Top parity ECO (`make top-parity-eco`, `signoff/rop_top_eco.toml`) | SIGNOFF PASS; at most 16 cells added, none moved, removed or resized, at most 32 nets rerouted | **SIGNOFF PASS**, 30 checks, the frozen table, the levels check, the goals and the record among them: 4 cells added (buffers on the four slow `err_parity` nets), 0 moved, removed or resized, 13 nets rerouted; setup +0.0315 ns at SS, hold +0.0084 ns at FF, IR drop 0.59% (estimate), port skew 0.0580 ns, 351.5 mW | run 47, record r17 |
 | `FIGURE fragments_per_cycle` | at least 8.0 | 8.0 | bench run `workload` |
 | Stall rate, overlapping coverage | follows the depth | 0.563 | bench run `overlap` |
 | Intake to wake, release to wake | at most 8 and 7 cycles | 7 and 6, exact | bench run `latency` |
@@ -79,24 +77,22 @@ replays the six cases of the Murphi models' counterexamples at the block ports),
 coverage checks at both levels (in CI), the Murphi models, synthesis, scan swap and stitching,
 floorplans, power grids, placement, clock trees, global and detailed routing and a GDS at both
 levels, the slice views for the top, a timing ECO in two rounds on the finished layout at both
-levels, and a full `signoff run` at both levels in both modes. **Both `rop_slice` (run 35) and
-`rop_top` (run 37) are signed off: SIGNOFF PASS.** Run 35 passed again with the locked outline
-goals, the lock compared and the model cases in the bench (29 checks, record r15). Flat timing
-passes in both modes at SS and FF, both levels' scan chains shift in simulation, and the four-state
-reset check passes. The slice's utilization reading (floorplan 51.9% against 52%, routed 58.2%
-under a derived 65%) and the planned size (the measured one) are in the specification, and
-`signoff/pending` holds no row for the signed-off layouts (its rows are the unfinished clean run and
-the top ECO's record). The tree stage's mirroring runs in a session of its own at both levels and
-repeats; the slice's replays run 35's flips from a committed list (`make mirror-list-bad` sees the
-stage stop on a wrong list), and a second build gave the same slice databases byte for byte through
-global route (record r16). **The slice's parity ECO is signed off: SIGNOFF PASS** on run 40's slice
-(run 42).
+levels, and a full `signoff run` at both levels in both modes. **`rop_slice` and `rop_top` are
+signed off (SIGNOFF PASS) by one clean `make signoff` of commit e6fe452 (runs 44 and 45)**, with the
+locked outline goals, flat timing in both modes at SS and FF, both levels' scan chains shifting in
+simulation, the four-state reset check and the layout report (the slice's floorplan utilization
+51.9% against 52%, routed 58.2% under the derived 65%); the utilization reading and the planned size
+(the measured one) are in the specification. The flow repeats: a second build wrote the same
+databases at both levels (run 48). **The parity ECO's slice is signed off (SIGNOFF PASS, run 46)**,
+with its flat timing, scan shift, four-state check and layout report passing, and the hand-off
+views built, in the same clean run. **The parity ECO's top is signed off too (SIGNOFF PASS, run 47)**: in the clean run its
+sign-off left only `record` open, for want of its row; with the row committed, the same layout
+passed every check.
 
-Open: no clean `make signoff` of the current flow has finished (run 40 and 41's layouts match runs 35
-and 37, its sign-off steps were still running); the top's parity ECO (run 43) has no sign-off yet,
-and `runs/signoff.csv` has no row for it; the top's port skew has 0.8 ps to spare at FF (0.0580
-against 0.0588 ns, run 37); and release 1.0, which needs one clean `make signoff` with both ECO
-levels passing, has not been made.
+Open: release 1.0 is not made: it needs one clean `make signoff SIGNOFF_FLAGS=--release` of the
+release commit, with `signoff run --release` passing at all four levels, and the README naming that
+commit. Release runs of the four levels on the clean run's layouts were running when this was
+written. The top's port skew has 0.8 ps to spare at FF (0.0580 against 0.0588 ns, runs 37 and 45).
 
 Own checks outside CI, run by `make signoff`: `make layout-report` (utilization, channels and
 threshold-voltage mix; the slice's floorplan and routed utilization), `make layout-stages` (the cells
