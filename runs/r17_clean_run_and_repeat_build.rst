@@ -167,3 +167,23 @@ only when the content of its inputs changes) and wrote the top's ``6_eco`` and `
 1,109 s. The GDS files of both levels differ only in the dates of their library and structure
 records: with those left out, a record-by-record hash is equal (e18b8e0aa0... for the slice,
 4eb9c4b700... for the top, 11,003,751 records), and a copy with one flipped bit gave another hash.
+
+Release runs on the clean run's layouts
+---------------------------------------
+
+Since commit 84cc855, ``make signoff SIGNOFF_FLAGS=--release`` makes every level's ``signoff run`` a
+release run, in which nothing may be open. Before any such clean run, the four release runs were made
+from the project's own checkout at commit ce0a819 (the record row committed, ``signoff/pending``
+empty; the lock beside it, so ``lock`` compared and passed), on a copy of the clean run's layouts in
+its build folder, each with an ``--out`` of its own (``build/signoff-release/LEVEL``):
+
+.. code-block:: text
+
+   SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults       (release)
+   SIGNOFF PASS rop_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults          (release)
+   SIGNOFF PASS rop_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults                (release)
+   SIGNOFF PASS rop_top_eco: 31 passed; not applicable: antenna, rebuilt, faults                   (release)
+
+These are release runs on layouts built from commit e6fe452, which differs from ce0a819 only in the
+README, make's new ``SIGNOFF_FLAGS`` (empty by default), the record row and the pending file; they
+are not the clean run of a release commit, which release 1.0 still needs.

@@ -91,8 +91,9 @@ passed every check.
 
 Open: release 1.0 is not made: it needs one clean `make signoff SIGNOFF_FLAGS=--release` of the
 release commit, with `signoff run --release` passing at all four levels, and the README naming that
-commit. Release runs of the four levels on the clean run's layouts were running when this was
-written. The top's port skew has 0.8 ps to spare at FF (0.0580 against 0.0588 ns, runs 37 and 45).
+commit. `signoff run --release` passed at all four levels (SIGNOFF PASS, with the lock compared) on
+a copy of the clean run's layouts, from the checkout of commit ce0a819 (record r17); that is not
+yet the clean run of a release commit. The top's port skew has 0.8 ps to spare at FF (0.0580 against 0.0588 ns, runs 37 and 45).
 
 Own checks outside CI, run by `make signoff`: `make layout-report` (utilization, channels and
 threshold-voltage mix; the slice's floorplan and routed utilization), `make layout-stages` (the cells
