@@ -187,3 +187,7 @@ its build folder, each with an ``--out`` of its own (``build/signoff-release/LEV
 These are release runs on layouts built from commit e6fe452, which differs from ce0a819 only in the
 README, make's new ``SIGNOFF_FLAGS`` (empty by default), the record row and the pending file; they
 are not the clean run of a release commit, which release 1.0 still needs.
+
+A release run of ``rop_slice`` from a clone of commit 586c4c8 with no lock beside it (as in a clean
+run's own folder) also gave ``SIGNOFF PASS rop_slice: 28 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults``: a release run there takes ``lock`` as not applicable, not open.
