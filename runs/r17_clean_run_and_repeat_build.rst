@@ -134,8 +134,16 @@ pending row any more. With the rows committed and the pending row dropped, the r
    SIGNOFF PASS rop_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 That run took 2,183 s (08:14 to 08:51) beside the release runs below. Sign-off counts 13 nets
-rerouted against the signed-off top where the stage's log names 8 changed nets routed (FLW-0236);
-which five other nets sign-off counts, and why, was not traced. The goal (at most 32) passed.
+rerouted against the signed-off top where the stage's log names 8 changed nets routed (FLW-0236).
+The goal (at most 32) passed. The five other nets were traced afterwards: the wiring of every net in
+the two DEF files that sign-off's frozen check wrote (``frozen/start.def`` of the signed-off top,
+``frozen/final.def`` of the ECO) was compared as a set of wire segments, in a Python session that is
+not part of the flow. The 8 nets are the four new ``eco_slewnet_*`` nets and ``err_parity[0,3,4,7]``.
+The detailed router also rewired five untouched nets whose wires run near those output pins at the
+bottom edge: ``ahb_hreadyout``, ``scan_out[17]``, ``scan_out[23]``, ``scan_out[29]`` and
+``scan_out[32]_tie``. Sixteen other nets carry the same segments in another order and are not counted.
+The router moving neighbours is a known trait of OpenROAD's detailed router; the ECO stage does not
+hold them.
 
 Second build (run 48)
 ---------------------
