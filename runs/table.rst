@@ -58,6 +58,10 @@ cell area without macros. Every figure rests on the abstract SRAM models and is 
    46,rop_slice_eco,"parity ECO in the clean run on run 44's slice: 308 cells added, none moved; SIGNOFF PASS",+3.8,,+6.2,,0,"4,795",r17_clean_run_and_repeat_build
    47,rop_top_eco,"parity ECO in the clean run on run 45's top: 4 buffers, 8 nets rerouted by the stage (13 by sign-off's count); SIGNOFF PASS with its record row",+31.5,,+8.4,,0,"3,063",r17_clean_run_and_repeat_build
    48,both,"second make layouts of commit e6fe452: every database equal to runs 44 and 45, the GDS but for their dates",,,,,,,r17_clean_run_and_repeat_build
+   49,rop_slice,"release run: make signoff SIGNOFF_FLAGS=--release of commit ec1dd3c (exit 0, 11,505 s for every step): run 44's databases byte for byte, release sign-off SIGNOFF PASS",+3.6,,+0.6,,0,"4,760",r18_release_1_0
+   50,rop_slice_eco,"parity ECO in the release run on run 49's slice: 308 cells added, none moved; release sign-off SIGNOFF PASS",+3.8,,+6.2,,0,"4,795",r18_release_1_0
+   51,rop_top,"release run on run 49's views: run 45's databases byte for byte, release sign-off SIGNOFF PASS",+31.5,,+8.4,,0,"3,063",r18_release_1_0
+   52,rop_top_eco,"parity ECO in the release run on run 51's top: 4 buffers, 13 nets rerouted by sign-off's count; release sign-off SIGNOFF PASS",+31.5,,+8.4,,0,"3,063",r18_release_1_0
 
 Rows 8, 9 and 11 are the figures that the README gave before record r08. In rows 10 and 11, WNS and
 hold are sign-off's, with propagated clocks and extracted parasitics. Rows 12 to 24 and T1 are the
@@ -78,3 +82,6 @@ figures after the top ECO stage, read in its session.
 
 Rows 44 to 47 give sign-off's setup at SS, hold at FF and cell area (row 44 and 45's setup and hold
 are also the flow's own after the last ECO round); row 48 compares databases only.
+
+Rows 49 to 52 come from the release run of commit ec1dd3c, release 1.0 (record r18), and give
+sign-off's setup at SS, hold at FF and cell area; each database equals that of row 44 to 47 in turn.
