@@ -78,7 +78,14 @@ build/$(1)/1_synth.v: $(call src,$(RTL_FILES) flow/synth.tcl flow/abc.script flo
 build/$(1)/1_scan.odb: build/$(1)/1_synth.v $($(1)_VIEWS) $(call src,flow/scan.tcl $(FLOW_TCL))
 	$$(call run_openroad,$(1),scan,1_scan)
 
-build/$(1)/2_1_floorplan.odb: build/$(1)/1_scan.odb $(call src,flow/$($(1)_SHORT)_floorplan.tcl $($(1)_SDC))
+# The level's routing layers, kept in a file that changes only with their values, so that a new value redoes the
+# floorplan, which stores them, and every stage after it
+$(STAMPS)/$(1).layers: FORCE
+	@mkdir -p $$(@D)
+	@v="$($(1)_SIGNAL_LAYERS) $($(1)_CLOCK_LAYERS)"; [ -f $$@ ] && [ "$$$$(cat $$@)" = "$$$$v" ] || echo "$$$$v" > $$@
+
+build/$(1)/2_1_floorplan.odb: build/$(1)/1_scan.odb $(STAMPS)/$(1).layers \
+    $(call src,flow/$($(1)_SHORT)_floorplan.tcl $($(1)_SDC))
 	$$(call run_openroad,$(1),$($(1)_SHORT)_floorplan,2_1_floorplan)
 
 build/$(1)/2_2_macros.odb: build/$(1)/2_1_floorplan.odb $(call src,flow/$($(1)_SHORT)_macros.tcl)

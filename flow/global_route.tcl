@@ -4,8 +4,9 @@ set ::clock_tree_built 1
 open_stage $build_dir/4_cts.odb
 set reports $report_dir/5_1_grt
 
-# Route signals on M2 to M5 and the tree on M4 and M5 in the slice, and up to M7 in the top. M1 holds the rails and
-# the cell pins, and M8 and M9 carry the top's supply mesh.
+# The level's routing layers from flow/flow.mk: in the slice, signals on M2 to M5 and the tree on M3 to M5; in the top,
+# signals on M2 to M7 and the tree on M4 to M7. M1 holds the rails and the cell pins, and M8 and M9 carry the top's
+# supply mesh.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Keep some of each layer free for the detailed router, most of all on M2, where every M1 pin is reached

@@ -35,8 +35,8 @@ initialize_floorplan -site $site \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Route signals and clocks on M2 to M5
-set_routing_layers -signal M2-M5 -clock M3-M5
+# The level's routing layers, as flow/flow.mk sets them, stored in the database for placement and the tree stage
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Record the sizing
 set channel [open $report_dir/floorplan.txt w]

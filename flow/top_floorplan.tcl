@@ -32,8 +32,8 @@ initialize_floorplan -site $site \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Route signals on M2 to M7, and leave M8 and M9 to the supply
-set_routing_layers -signal M2-M7 -clock M3-M7
+# The level's routing layers, as flow/flow.mk sets them, stored in the database for placement and the tree stage
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Record the sizing
 set channel_file [open $report_dir/floorplan.txt w]

@@ -16,6 +16,10 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# Power and the static drop are judged where the requirements state their targets: at SS, 0.63 V, 100 C
+[power]
+corner = "SS"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rop_slice.sdc"]

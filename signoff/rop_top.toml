@@ -21,6 +21,10 @@ lef = "build/rop_slice/views/rop_slice.lef"
 gds = "build/rop_slice/7_eco.gds"
 lib = { slow = "build/rop_slice/views/rop_slice_ss.lib", fast = "build/rop_slice/views/rop_slice_ff.lib", typical = "build/rop_slice/views/rop_slice_tt.lib" }
 
+# Power and the static drop are judged where the requirements state their targets: at SS, 0.63 V, 100 C
+[power]
+corner = "SS"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rop_top.sdc"]
@@ -112,7 +116,7 @@ reason = "every access is a 32-bit word access, and NONSEQ and SEQ alike start a
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[1*]", "ahb_hwdata[2*]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+names = ["ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "no register has a writable bit above bit 2"
 
 [[allow]]
