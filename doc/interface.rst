@@ -21,7 +21,7 @@ Ports of rop_top
    ``clk``,in,1,,"Core clock, 850 MHz"
    ``rst_n``,in,1,async,"Core reset, active low, at least 2 ``clk`` cycles low"
    ``hclk``,in,1,,"AHB clock, 400 MHz, asynchronous to ``clk``"
-   ``hresetn``,in,1,``hclk``,"AHB reset, active low, asserted asynchronously and released synchronously with ``hclk``"
+   ``hresetn``,in,1,``hclk``,"AHB reset, active low, at least one rising ``hclk`` edge low, asserted asynchronously and released synchronously with ``hclk``"
    ``frag_valid``,in,8,``clk``,Lane valid
    ``frag_data``,in,320,``clk``,"Lane n in bits 40n+39 to 40n, laid out as below"
    ``frag_ready``,out,8,``clk``,"All bits equal, driven from a register"
@@ -85,7 +85,8 @@ default, and its credit count for each slice equals it.
    ``scan_out``,out,4,shift,"Tied low in the RTL, chains are stitched in the flow"
 
 A slice receives at most one fragment a cycle, and the fragments it has received and not yet granted
-never exceed ``WQ_DEPTH``. A fragment on ``in_*`` in cycle c is granted on ``gnt_*`` in cycle c+4 at
+never exceed ``WQ_DEPTH``, counting a fragment as granted from the cycle in which ``gnt_valid`` is
+high for it. An index may come back on ``in_*`` from the cycle of its release on ``rls_*`` on. A fragment on ``in_*`` in cycle c is granted on ``gnt_*`` in cycle c+4 at
 the earliest, and a release on ``rls_*`` in cycle c wakes a waiter on ``gnt_*`` in cycle c+4 at the
 earliest. A release of index i on ``rls_*`` in cycle c is accepted when i is in flight, or is on
 ``gnt_index`` with ``gnt_valid`` high in cycle c+1. ``err_release`` is high in cycle c+2 when a
@@ -130,6 +131,8 @@ Fragments
 A lane transfers in a cycle when its ``frag_valid`` bit and ``frag_ready`` are both high. The
 lanes that transfer in one cycle form a group, and idle lanes may sit anywhere in it. Lane order is
 age order inside the group (lane 0 is the oldest), and every group is younger than the one before.
+``frag_valid`` and ``frag_data`` may change in any cycle. Only the lanes of a transfer cycle are
+taken.
 
 The slice of a pixel is {y[0], x[1:0]}. A fragment keeps the ID rule when ID[2:0] equals its slice.
 An ID is not sent again before the shader cluster has released it. The rasterizer should allocate
@@ -173,9 +176,11 @@ data phase, so a read that directly follows a write to the same register returns
 ``ahb_haddr[1:0]`` and ``ahb_hsize`` are not decoded.
 
 ``CTRL`` reaches the ``clk`` domain through a two-flop synchronizer and takes effect at most 4
-``clk`` cycles after the write's data phase. Its two bits may take effect a cycle apart. A status
-event is visible in ``STATUS`` at most 16 ``hclk`` cycles after the ``clk`` cycle in which it
-occurred, and so is a change of ``init_done``. A counter read returns the exact count once the
+``clk`` cycles after the write's data phase. The new value governs no event of a ``clk`` cycle that
+ends before the data phase ends, and every event from 4 whole ``clk`` cycles after it. Its two bits
+may take effect a cycle apart. A status event is visible in ``STATUS`` at most 16 ``hclk`` cycles
+after the ``clk`` cycle in which it occurred (for a dropped release or an ID-rule break, the cycle
+of its transfer at the port), and so is a change of ``init_done``. A counter read returns the exact count once the
 counted events have stopped for 32 ``hclk`` cycles. ``FRAGMENTS`` counts every lane that
 transfers, including fragments that break the ID rule. ``WAITED`` counts every fragment that was
 not granted at its first decision in its slice, once. No counter counts while the core logic is in
@@ -218,6 +223,11 @@ The fixed latencies of the block are these:
 
    Fragment transfer to ``wake_valid``,7,Nothing blocks the fragment and it has nothing ahead of it in its slice
    Release transfer to ``wake_valid``,6,"No other release-table word queued in the slice, and the waiter is the oldest eligible one"
+
+The block takes eight fragments a cycle on non-overlapping coverage when the fragments of each
+slice spread over its four scoreboard banks (specification, section Bank hash), as row, column, diagonal
+and tile-slot walks and random pixels do. Fragments of a slice that all fall into one bank are taken
+at half that rate.
 
 Under contention the wake of a fragment comes later by one cycle for each of the following:
 
@@ -329,7 +339,8 @@ A fragment that breaks the ID rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The fragment is accepted and counted but not dispatched, and it is never woken. It sets
-``STATUS.id_rule``. It takes no credit and no part in the order of the other fragments.
+``STATUS.id_rule``. It takes no credit and no part in the order of the other fragments. It takes no
+ID, so its ID may be sent again at once.
 
 An AHB write-one-to-clear in the cycle a status bit sets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -359,16 +359,19 @@ that the other cells average 0.10 um², which gives 0.153 um² a cell.
    Total,,"4,877"
    Core at 52% utilization,,"9,378 (96.8 um square)"
 
-By this estimate the slice is about 97 um square. Banks 0 and 1 are stacked against the west edge with
-their pins facing east (MY), which takes 67.2 um of the edge. Banks 2 and 3 are stacked against the
-east edge with their pins facing west (R0). The release table stands against the south edge at the
-centre with its pins facing east (MY), toward the release logic. Every macro sits flush with the
-core edge, because rows under 14 um wide beside a macro get no tap cells. The wait queue and the
-decision logic sit in the 80 um between the banks.
+By this estimate the slice is about 97 um square. The built slice's core is 102.492 x 102.600 um.
+The kit's abstract of each SRAM has its pins on its west side, at x = 0. Banks 0 and 1 are stacked
+against the west edge, mirrored (MY) so that their pins face east into the core, and take 67.2 um
+of the edge, centred in height. Banks 2 and 3 are stacked against the east edge in R0, so that their
+pins face west into the core. The release table stands in R0 against the south edge at the centre,
+with its pins facing west. Every macro sits flush with the core edge, because rows under 14 um wide
+beside a macro get no tap cells. The standard cells fill the 85.8 um between the two bank columns.
 
-All 115 signal and clock pins are on the north edge on M5, with the intake pins west of the clock
-pin and the release pins east of it. At one pin every two M5 tracks (0.096 um) they take about 11 um
-of the 97 um edge.
+All 115 signal and clock pins are on the north edge on M5. The clock pin is at the middle of the
+edge, with the intake, status, scan and reset pins west of it and the grant, error and release pins
+east of it. The pins are five M5 tracks (0.24 um) apart, with 25 tracks (1.2 um) between the clock
+pin and the nearest pin on each side, so that they take about 30 um (42.828 to 72.108 um) of the
+106.8 um edge.
 
 Slice utilization
 ~~~~~~~~~~~~~~~~~

@@ -67,7 +67,8 @@ The ECO's own figures (sign-off's ``frozen`` check against the signed-off databa
 
 Flat timing (``make flat`` and ``make flat-eco``, worst slack): frozen setup +3.6 ps at SS, hold
 +0.6 ps at FF; ECO setup +3.8 ps at SS, hold +5.3 ps at FF; shift mode passes at both corners. The
-four-state check passed on both netlists, and the layout report gave the slice's floorplan at 51.9%
+four-state check passed on the frozen and the patched RTL (``make xcheck`` and ``make xcheck-eco``
+simulate the RTL, not a netlist), and the layout report gave the slice's floorplan at 51.9%
 (52% +/- 1) and routed at 58.2% (at most 65%). ``make handoff`` built every view of both ECO levels.
 
 Murphi models at the release commit
