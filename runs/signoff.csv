@@ -10,7 +10,7 @@ rop_slice,excepted_endpoints,0
 rop_slice,exceptions,1
 rop_slice,hold_slack_ns,0.000559
 rop_slice,period_ns,1.176
-rop_slice,power_mw,42.6677
+rop_slice,power_mw,41.4238
 rop_slice,setup_slack_ns,0.003554
 rop_slice,synth_cells,30781
 rop_slice,timed_endpoints,18528
@@ -26,7 +26,7 @@ rop_slice_eco,excepted_endpoints,0
 rop_slice_eco,exceptions,1
 rop_slice_eco,hold_slack_ns,0.006186
 rop_slice_eco,period_ns,1.176
-rop_slice_eco,power_mw,42.7713
+rop_slice_eco,power_mw,41.5111
 rop_slice_eco,setup_slack_ns,0.003782
 rop_slice_eco,synth_cells,30821
 rop_slice_eco,timed_endpoints,18539
@@ -43,7 +43,7 @@ rop_top,exceptions,15
 rop_top,hold_slack_ns,0.00836
 rop_top,max_delays_ns,13.676
 rop_top,period_ns,1.176
-rop_top,power_mw,350.63
+rop_top,power_mw,339.294
 rop_top,setup_slack_ns,0.031507
 rop_top,synth_cells,16207
 rop_top,timed_endpoints,13288
@@ -60,7 +60,7 @@ rop_top_eco,exceptions,15
 rop_top_eco,hold_slack_ns,0.008357
 rop_top_eco,max_delays_ns,13.676
 rop_top_eco,period_ns,1.176
-rop_top_eco,power_mw,351.459
+rop_top_eco,power_mw,339.993
 rop_top_eco,setup_slack_ns,0.031507
 rop_top_eco,synth_cells,16207
 rop_top_eco,timed_endpoints,13288
