@@ -34,8 +34,8 @@ builds the views of the frozen layouts.
    SPEF,"``LEVEL_ss.spef``, ``LEVEL_ff.spef``, ``LEVEL_tt.spef``","One extraction with the kit's rules and via resistances. The kit has one rule set, so the three files are equal."
    SDC,"``LEVEL_func.sdc``, ``LEVEL_shift.sdc``","The constraints as read on the final layout and written out, with the port budgets as plain delays"
 
-Corners are SS (0.63 V, 100 C) for setup, FF (0.77 V, 0 C) for hold and TT (0.70 V, 25 C) for
-power and clock slew.
+Corners are SS (0.63 V, 100 C) for setup, power and the static IR drop, FF (0.77 V, 0 C) for
+hold and TT (0.70 V, 25 C) for clock slew.
 
 Clocks and resets
 -----------------
@@ -110,8 +110,9 @@ only. Inside, the top's M6 straps join the slices' M5 straps.
 
 The static IR drop limit of 3% of the supply is shared: 1.0% inside a slice and 2.0% in the top,
 from the block's M9 pins. The chip's grid must hold the drop to the block's pins within its own
-budget. At SS the block draws about 350.6 mW (top run 37, estimate), of which each slice draws
-about 42.7 mW (slice run 35, estimate).
+budget. At SS (0.63 V, 100 C) the block draws about 339.3 mW, of which each slice draws about
+41.4 mW, and the static drop is 0.77% (4.84 mV) inside a slice and 0.71% (4.48 mV) in the top
+(runs 53, 55, 57 and 59, estimates; 340.0 mW with the parity ECO).
 
 Two blocks on one die
 ---------------------

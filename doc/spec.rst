@@ -559,9 +559,20 @@ The static IR drop limit of 3% per rail is shared between the levels, because th
    Slice,1.0%,6.3 mV
    Top,2.0%,12.6 mV
 
-IR analysis uses 2.0 mW for each ``fakeregfile_128x64`` and 1.0 mW for each
-``fakeregfile_64x64``. Both are estimates, which give 9.0 mW of macro power in each slice and
-72 mW in the block.
+Sign-off judges power and the static drop at SS (0.63 V, 100 C), the corner at which the
+requirements state their targets, at all four levels (``[power] corner`` in each sign-off
+configuration). Sign-off adds 2.0 mW for each ``fakeregfile_128x64`` and 1.0 mW for each
+``fakeregfile_64x64`` to the power that the models' Liberty gives them (4.7 mW an instance at SS).
+Both are estimates; they put a slice's macro power at 32.6 mW at SS.
+
+.. csv-table:: Power and static drop at SS, 0.63 V, 100 C (estimates on the abstract SRAM models)
+   :header: Level,Power,Drop,Share,Runs
+   :widths: 24 16 16 16 28
+
+   ``rop_slice``,41.4 mW,4.84 mV,0.77%,"53, 57"
+   ``rop_slice_eco``,41.5 mW,4.84 mV,0.77%,"54, 58"
+   ``rop_top`` (eight slices at their own run's power),339.3 mW,4.48 mV,0.71%,"55, 59"
+   ``rop_top_eco``,340.0 mW,4.49 mV,0.71%,"56, 60"
 
 Size
 ----
