@@ -62,6 +62,14 @@ cell area without macros. Every figure rests on the abstract SRAM models and is 
    50,rop_slice_eco,"parity ECO in the release run on run 49's slice: 308 cells added, none moved; release sign-off SIGNOFF PASS",+3.8,,+6.2,,0,"4,795",r18_release_1_0
    51,rop_top,"release run on run 49's views: run 45's databases byte for byte, release sign-off SIGNOFF PASS",+31.5,,+8.4,,0,"3,063",r18_release_1_0
    52,rop_top_eco,"parity ECO in the release run on run 51's top: 4 buffers, 13 nets rerouted by sign-off's count; release sign-off SIGNOFF PASS",+31.5,,+8.4,,0,"3,063",r18_release_1_0
+   53,rop_slice,"make signoff SIGNOFF_FLAGS=--release of commit 5bbcccc (power and drop at SS, exact hwdata waiver, floorplan layers from flow.mk): run 49's databases byte for byte; sign-off fails record only (power at SS against TT's)",+3.6,,+0.6,,0,"4,760",r19_release_1_1
+   54,rop_slice_eco,"parity ECO in the same run on run 53's slice; sign-off fails record only (power at SS against TT's)",+3.8,,+6.2,,0,"4,795",r19_release_1_1
+   55,rop_top,"same run on run 53's views: databases from global route on byte for byte run 51's; sign-off not started (needs run 53's pass); structure, power and IR pass alone",,,,,0,,r19_release_1_1
+   56,rop_top_eco,"parity ECO in the same run on run 55's top; sign-off not started; structure, power and IR pass alone",,,,,0,,r19_release_1_1
+   57,rop_slice,"release run: make signoff SIGNOFF_FLAGS=--release of commit 386896f (SS power record): databases byte for byte run 53's; release sign-off SIGNOFF PASS",+3.6,,+0.6,,0,"4,760",r19_release_1_1
+   58,rop_slice_eco,"parity ECO in the release run on run 57's slice: 308 cells added, none moved; release sign-off SIGNOFF PASS",+3.8,,+6.2,,0,"4,795",r19_release_1_1
+   59,rop_top,"release run on run 57's views: databases byte for byte run 55's; its sign-off killed for memory beside a CI run, then run again alone on the same build: release sign-off SIGNOFF PASS",+31.5,,+8.4,,0,"3,063",r19_release_1_1
+   60,rop_top_eco,"parity ECO in the release run on run 59's top: 4 buffers, 13 nets rerouted by sign-off's count; release sign-off SIGNOFF PASS",+31.5,,+8.4,,0,"3,063",r19_release_1_1
 
 Rows 8, 9 and 11 are the figures that the README gave before record r08. In rows 10 and 11, WNS and
 hold are sign-off's, with propagated clocks and extracted parasitics. Rows 12 to 24 and T1 are the
@@ -85,3 +93,8 @@ are also the flow's own after the last ECO round); row 48 compares databases onl
 
 Rows 49 to 52 come from the release run of commit ec1dd3c, release 1.0 (record r18), and give
 sign-off's setup at SS, hold at FF and cell area; each database equals that of row 44 to 47 in turn.
+
+Rows 53 to 56 come from the make signoff of commit 5bbcccc and rows 57 to 60 from the release run of
+commit 386896f, release 1.1 (record r19); both judge power and the static drop at SS. Their setup at
+SS, hold at FF and cell area are sign-off's (rows 53 and 54 from sign-off runs that failed on the
+record alone; rows 55 and 56 had no timing sign-off).
