@@ -73,7 +73,7 @@ The release run (runs 57 to 60)
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` started from a fresh clone of commit 386896f with
 an empty build folder of its own at 23:34:46 on 2026-12-25 and ended at 03:10:34 on 2026-12-26:
 12,949 s (by ``/usr/bin/time``, largest process 14.7 GB). The steps ran side by side
-(``SIGNOFF_JOBS`` 3). It exited 1 for one step: at 02:29:26 the out-of-memory killer stopped the
+(``SIGNOFF_JOBS`` 3). It exited 2 (make's status for a failed target) for one step: at 02:29:26 the out-of-memory killer stopped the
 top's sign-off (``signoff-top``) after its LVS check had passed at 546 s, while the top ECO's
 sign-off, its scan-shift build and a CI run of the project (started at 02:22, stopped at 02:37
 after the kill) shared the machine. Every other step passed. ``make signoff-top
@@ -150,8 +150,9 @@ pipeline with index reuse 786,861, and every variant that must fail failed with 
 Open
 ----
 
-- No single ``make signoff`` of commit 386896f has run to the end with every step passing: the
-  top's sign-off passed in a second make on the release run's build.
+- No single ``make signoff`` of commit 386896f ran to the end with every step passing: the top's
+  sign-off passed in a second make on the release run's build. Record r20 gives the uninterrupted
+  release run of commit 0f3ac9f, which carries the same design files.
 - The top's port skew at FF has 0.8 ps to spare (0.0580 against 0.0588 ns).
 - Hold inside the slice at FF has 0.6 ps in flat timing and 0.56 ps at sign-off.
 - Every timing, power and IR figure rests on the abstract SRAM models (typical views, derated by

@@ -70,6 +70,10 @@ cell area without macros. Every figure rests on the abstract SRAM models and is 
    58,rop_slice_eco,"parity ECO in the release run on run 57's slice: 308 cells added, none moved; release sign-off SIGNOFF PASS",+3.8,,+6.2,,0,"4,795",r19_release_1_1
    59,rop_top,"release run on run 57's views: databases byte for byte run 55's; its sign-off killed for memory beside a CI run, then run again alone on the same build: release sign-off SIGNOFF PASS",+31.5,,+8.4,,0,"3,063",r19_release_1_1
    60,rop_top_eco,"parity ECO in the release run on run 59's top: 4 buffers, 13 nets rerouted by sign-off's count; release sign-off SIGNOFF PASS",+31.5,,+8.4,,0,"3,063",r19_release_1_1
+   61,rop_slice,"release run: make signoff SIGNOFF_FLAGS=--release of commit 0f3ac9f (the design files of 386896f), uninterrupted, exit 0: databases byte for byte run 57's; release sign-off SIGNOFF PASS",+3.6,,+0.6,,0,"4,760",r20_release_1_1_clean_run
+   62,rop_slice_eco,"parity ECO in the same run on run 61's slice: 308 cells added, none moved; release sign-off SIGNOFF PASS",+3.8,,+6.2,,0,"4,795",r20_release_1_1_clean_run
+   63,rop_top,"same run on run 61's views: databases byte for byte run 59's; release sign-off SIGNOFF PASS in the run itself",+31.5,,+8.4,,0,"3,063",r20_release_1_1_clean_run
+   64,rop_top_eco,"parity ECO in the same run on run 63's top: 4 buffers, 13 nets rerouted by sign-off's count; release sign-off SIGNOFF PASS",+31.5,,+8.4,,0,"3,063",r20_release_1_1_clean_run
 
 Rows 8, 9 and 11 are the figures that the README gave before record r08. In rows 10 and 11, WNS and
 hold are sign-off's, with propagated clocks and extracted parasitics. Rows 12 to 24 and T1 are the
@@ -95,6 +99,10 @@ Rows 49 to 52 come from the release run of commit ec1dd3c, release 1.0 (record r
 sign-off's setup at SS, hold at FF and cell area; each database equals that of row 44 to 47 in turn.
 
 Rows 53 to 56 come from the make signoff of commit 5bbcccc and rows 57 to 60 from the release run of
-commit 386896f, release 1.1 (record r19); both judge power and the static drop at SS. Their setup at
+commit 386896f, whose top sign-off the out-of-memory killer stopped (record r19); both judge power and the static drop at SS. Their setup at
 SS, hold at FF and cell area are sign-off's (rows 53 and 54 from sign-off runs that failed on the
 record alone; rows 55 and 56 had no timing sign-off).
+
+Rows 61 to 64 come from the uninterrupted release run of commit 0f3ac9f, release 1.1 (record r20),
+and give sign-off's setup at SS, hold at FF and cell area; each database equals that of rows 57 to 60
+in turn.
