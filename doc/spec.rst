@@ -861,3 +861,64 @@ model (the message model covers them), and the latency bounds. They model the pl
 entries taken at the decision and pending bits cleared at the select, while the slice keeps a
 dependency count, takes its entry in I3 and clears pending bits in R3. Those differences are rows A1,
 A3 and A5 of the design review, and the bench covers them.
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make xcheck`` simulates ``rop_top`` in Icarus, whose values have four states. Both resets are held
+for 8 ``clk`` cycles and released, and once ``frag_ready`` is high on every lane, ``frag_ready``,
+``wake_valid``, ``ahb_hreadyout`` and ``ahb_hresp`` may not be unknown in any cycle of the next
+1,000 ``clk`` cycles, nor ``ahb_hrdata`` from the data phase of a ``STATUS`` read on. ``make
+xcheck-eco`` runs the same check on the patched RTL of the parity ECO. Both use the two plain SRAM
+models in ``scripts/xcheck``, which leave every word unknown until it is written, as a macro does,
+and which have no bit-flip hook, unlike the bench's models in ``models/``.
+
+The reset check drives no fragments, so on its own it cannot show that the plain models read and
+write as the macros do. ``make xcheck-models``, which ``make xcheck`` runs first and ``make ci``
+runs too, therefore builds the top-level testbench in Verilator with the two plain models in place
+of the bench's own, and runs ``workload``, ``overlap``, ``latency``, ``reset_core``, ``reset_ahb``,
+``ahb``, ``protocol``, ``reuse`` and ``cases`` one by one. Each must end in ``BENCH PASS`` with no
+``ERROR`` line, so every ready, wake and register read at the ports of ``rop_top`` is compared with
+the reference model. The run ``parity`` is left out, because it flips a stored bit through the hook
+that only the bench's models have. The bench over the plain models runs on the frozen RTL only; the
+patched RTL's reset check uses the same two model files.
+
+``make xcheck-models-negative``, which ``make ci`` runs, applies each of eleven one-line faults to a
+copy of one plain model (``XCHECK_MODELS_BAD`` in ``scripts/xcheck/models.sh``) and passes only
+when a bench run fails on each of them, not when the build fails.
+
+.. csv-table:: One-line faults in the plain SRAM models
+   :header: Fault,Models,Change,Outcome
+   :widths: 16 16 38 30
+
+   ``wen``,both,the write happens when ``wen_in`` is low,a bench run fails
+   ``ren``,both,the read happens when ``ren_in`` is low,a bench run fails
+   ``keep``,both,the write keeps the masked bits instead of the unmasked ones,a bench run fails
+   ``data``,64x64,the write stores its data bits outside the mask too,a bench run fails
+   ``raddr``,both,the read returns the word at the write address,a bench run fails
+   ``rclk``,both,the read takes its word on the falling clock edge,a bench run fails
+   ``data``,128x64,the write stores its data bits outside the mask too,no output of ``rop_top`` changes
+   ``wclk``,both,the write happens on the falling clock edge,no output of ``rop_top`` changes
+
+No input at the ports of ``rop_top`` can show the last three, for the following reasons, which rest
+on reading the RTL and not on a proof by a tool.
+
+- ``data_128x64``: a scoreboard bank's write data is a write-queue slot's set bits and its mask the
+  slot's set or clear bits, both shifted to the same byte lane (Write queues), and the clear after
+  reset writes zeros under a full mask. No data bit therefore lies outside the mask.
+- ``wclk_128x64``: a write on the falling edge is seen by a read of the same word in the same cycle,
+  which otherwise returns the old word. The read keeps only the byte of its own pixel (Scoreboard).
+  A write to another byte of the word does not reach it, and the slot that writes the same byte is
+  in the queue in that cycle and so in the read's snapshot (Read bypass), which sets and clears the
+  same samples again. Applying the same set and clear twice gives the byte that applying them once
+  gives.
+- ``wclk_64x64``: a release-table read of the word that the grant register writes in the same cycle
+  takes the written half from the grant entry carried into R3 beside the read (Release queue), and the write
+  mask leaves the other half unchanged, so R3 sees the same entries either way.
+
+A fault that stores the words as ``bit`` instead of ``logic``, so that every word starts at 0 in
+Icarus, leaves the reset check's result as it was, and Verilator, which has two states, cannot tell
+the two storage types apart. In the frozen RTL no port shows an unwritten word either way: the slice
+clears every scoreboard word after reset before it reads one, and it uses a release-table entry only
+for a pending release, whose grant wrote it. The reset check therefore does not show that its models
+start unknown.

@@ -41,7 +41,8 @@ and tree databases differ only in the clock layers that they store (record r19).
 the release run is byte for byte that of the run of commit 386896f (runs 57 to 60, record r19).
 Timing, area, routing, bench, coverage and mutation figures therefore hold for runs 49 to 52 and 57
 to 64 alike, and the power and IR figures are at SS from runs 53 to 64. CI (`.ci/run` with an empty
-HOME) passed at the release commit in 1,102 s.
+HOME) passed at the release commit in 1,102 s, and at commit bf02abf, which adds the bench over the
+four-state check's SRAM models and its eleven bad inputs to CI, in 2,380 s.
 Every timing, power and IR figure rests on the abstract SRAM models (typical views, derated by
 10%) and is an estimate.
 
@@ -104,6 +105,9 @@ at FF 0.6 ps (runs 61 and 63); both pass, with no margin for a change of the SRA
 timing, power and IR figure is an estimate on the abstract SRAM models and needs the real memories'
 views before tape-out. `make model` (the Murphi models, outside CI) passed at commit 386896f,
 whose models and bench are those of the release commit (6 min 9 s; pipeline 913,509 states, record r19).
+The four-state reset check cannot show whether its SRAM models start unknown: with `bit` storage in
+place of `logic`, so that every word starts at 0, it gives the same result, since in the frozen RTL
+no port shows an unwritten word (record r21).
 
 Own checks outside CI, run by `make signoff`: `make layout-report` (utilization, channels and
 threshold-voltage mix; the slice's floorplan and routed utilization), `make layout-stages` (the cells
@@ -111,6 +115,17 @@ that each stage added), `make xcheck` (a four-state Icarus run
 of `rop_top` in which no control output may be unknown after reset), `make scanshift-slice` and
 `make scanshift-top`, and `make flat` (flat OpenSTA timing and the clock report). Each was seen to
 fail on a bad input.
+
+The four-state check's own SRAM models are checked in CI: `make xcheck-models` runs nine bench runs
+(all but `parity`, which needs the bench models' bit-flip hook) over `rop_top` with the two plain
+models of `scripts/xcheck` in place of the bench's, and `make xcheck-models-negative` applies eleven
+one-line faults to them, among them a write or a read on the inverted enable, and passes only when
+a bench run fails on each. Three more one-line faults (`data_128x64`, `wclk_64x64` and
+`wclk_128x64`) pass every bench run: no port of `rop_top` can show them, for reasons read from the
+RTL and given in the specification, section Four-state reset check (record
+`runs/r21_plain_sram_models_under_the_bench.rst`). `make xcheck` runs `make xcheck-models`
+first, so the `xcheck` step of `make signoff` does too; that step and `make xcheck-eco` were run
+alone at commit bf02abf, and `make signoff` as a whole was last run at the release commit 0f3ac9f.
 
 ## Tools
 
@@ -122,7 +137,7 @@ The flow uses the tools installed on the machine and the ASAP7 platform under `$
 | Yosys with `read_slang` | synthesis |
 | OpenROAD | floorplan, power grid, placement, clock tree, routing, repair, timing views |
 | OpenSTA (`sta`) | flat timing of both levels, `make flat` |
-| Verilator | the bench (run by `signoff`), the top's scan-shift simulation |
+| Verilator | the bench (run by `signoff`; over the plain SRAM models by `make xcheck-models`), the top's scan-shift simulation |
 | Icarus Verilog | the four-state reset check (`make xcheck`) and the slice's scan-shift simulation |
 | rumur (Debian package) | the Murphi models, `make model`, outside CI |
 | KLayout | GDS streaming and layout pictures |
@@ -132,7 +147,7 @@ The flow uses the tools installed on the machine and the ASAP7 platform under `$
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: lock, design, bench, coverage and mutants at both levels, the slice through global placement with its checks, `signoff run --early` at both levels |
+| `make test` | the CI test: lock, design, bench, coverage and mutants at both levels, the slice through global placement with its checks, `signoff run --early` at both levels, the model cases' index, and the bench over the four-state check's plain SRAM models with its eleven bad inputs |
 | `make slice-place`, `make top-place` | a level through detailed placement, checkpoints in `build/LEVEL/` |
 | `make slice-abstract` | the slice's LEF and Liberty views for the top, and its mean register clock latency at each corner |
 | `make slice-final`, `make top-final` | a level through clock tree, routing and fill to `build/LEVEL/6_final.gds` (the slice also with post-route repair) |
@@ -142,7 +157,9 @@ The flow uses the tools installed on the machine and the ASAP7 platform under `$
 | `make flat` | flat timing of `rop_top` with every slice copy in OpenSTA, func and shift at SS and FF, and the clock report by level |
 | `make scanshift-slice`, `make scanshift-top` | a shift through every scan chain of a level's final netlist (`make scanshift-bad` cuts a chain and must fail) |
 | `make layout-report` | utilization, channels and threshold-voltage mix of both routed levels |
-| `make xcheck` | the four-state reset check of `rop_top` in Icarus |
+| `make xcheck` | `make xcheck-models`, then the four-state reset check of `rop_top` in Icarus |
+| `make xcheck-models` | the bench's runs but `parity` over `rop_top` with the four-state check's plain SRAM models (`XCHECK_MODELS_BAD=NAME` applies one of the one-line faults listed in `scripts/xcheck/models.sh`) |
+| `make xcheck-models-negative` | eleven one-line faults in the plain SRAM models, each of which must fail a bench run (in CI) |
 | `make check-floorplan` | the placed slice against the floorplan and scan targets |
 | `make pictures` | pictures of the placed and routed levels |
 | `make model` | the two Murphi models (about six minutes) |
