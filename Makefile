@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 SIGNOFF ?= signoff
 
-.PHONY: all test ci lock function function-slice function-top early early-slice early-top model clean-ci
+.PHONY: all test ci ci-checks lock function function-slice function-top early early-slice early-top model clean-ci
 
 all: slice-place top-place
 
@@ -35,10 +35,15 @@ early: early-slice early-top
 model:
 	$(MAKE) -C model model
 
-# Continuous integration
+# Continuous integration: its checks run side by side, CI_JOBS at a time, the longest first; each keeps its own
+# thread count, and -Otarget prints each check's output whole when it ends
+CI_JOBS ?= 4
 test: ci
 
-ci: lock function ci-slice early
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) -Otarget ci-checks
+
+ci-checks: function-top xcheck-models-negative function-slice ci-slice early lock case-index xcheck-models
 
 # Own checks
 include scripts/layout.mk

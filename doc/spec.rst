@@ -884,8 +884,12 @@ that only the bench's models have. The bench over the plain models runs on the f
 patched RTL's reset check uses the same two model files.
 
 ``make xcheck-models-negative``, which ``make ci`` runs, applies each of eleven one-line faults to a
-copy of one plain model (``XCHECK_MODELS_BAD`` in ``scripts/xcheck/models.sh``) and passes only
-when a bench run fails on each of them, not when the build fails.
+copy of one plain model (the list in ``scripts/xcheck/models.sh``) and builds one bench for all of
+them: each model there is a wrapper that holds the plain model and every faulty copy of it side by
+side on the same inputs, and passes on the read data of the one that the plusarg ``xcheck_bad``
+selects. The check passes only when the plain selection passes all nine runs and a bench run fails
+on each fault, not when the build fails. ``XCHECK_MODELS_BAD`` builds the bench over a single faulty
+model instead.
 
 .. csv-table:: One-line faults in the plain SRAM models
    :header: Fault,Models,Change,Outcome

@@ -23,8 +23,6 @@ case-index:
 	    if [ -n "$$unlisted$$missing" ] || [ -z "$$files" ]; then echo "case-index FAIL"; exit 1; fi; \
 	    echo "case-index PASS, $$(echo "$$files" | wc -l) cases listed"
 
-ci: case-index
-
 # Build the testbench as the sign-off builds it
 $(CASES_BUILD)/obj/bench: $(CASES_SOURCES) design.json
 	@mkdir -p $(CASES_BUILD)

@@ -13,16 +13,7 @@ xcheck: xcheck-models
 xcheck-models:
 	THREADS=$(THREADS) bash scripts/xcheck/models.sh
 
-# Each bad input passes here only when a bench test fails on it, not when the build fails
+# One bench holds the plain models and every bad input side by side (see scripts/xcheck/models.sh); it passes
+# only when the plain selection passes every test and each bad input fails a test, not when the build fails
 xcheck-models-negative:
-	@for bad in $(XCHECK_MODELS_BAD_INPUTS); do \
-	    mkdir -p build/xcheck-models; out=build/xcheck-models/$$bad.out; \
-	    if XCHECK_MODELS_BAD=$$bad THREADS=$(THREADS) bash scripts/xcheck/models.sh > $$out 2>&1; then \
-	        cat $$out; echo "xcheck-models-negative FAIL, bad input $$bad passed"; exit 1; fi; \
-	    grep -E '^xcheck-models: (bad input|test .* FAIL|FAIL)' $$out; \
-	    grep -q "^xcheck-models: FAIL [0-9]* of [0-9]* tests" $$out \
-	        || { cat $$out; echo "xcheck-models-negative FAIL, bad input $$bad did not fail in a bench test"; exit 1; }; \
-	done; \
-	echo "xcheck-models-negative PASS, all $(words $(XCHECK_MODELS_BAD_INPUTS)) bad inputs failed in bench tests"
-
-ci: xcheck-models xcheck-models-negative
+	XCHECK_MODELS_NEGATIVE="$(XCHECK_MODELS_BAD_INPUTS)" THREADS=$(THREADS) bash scripts/xcheck/models.sh
