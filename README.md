@@ -41,8 +41,8 @@ and tree databases differ only in the clock layers that they store (record r19).
 the release run is byte for byte that of the run of commit 386896f (runs 57 to 60, record r19).
 Timing, area, routing, bench, coverage and mutation figures therefore hold for runs 49 to 52 and 57
 to 64 alike, and the power and IR figures are at SS from runs 53 to 64. CI (`.ci/run` with an empty
-HOME) passed at the release commit in 1,102 s, and at commit bf02abf, which adds the bench over the
-four-state check's SRAM models and its eleven bad inputs to CI, in 2,380 s.
+HOME and an empty build folder) passed at commit 91bb0c2 in 855 s on 15 cores, within its 20-minute
+aim (record `runs/r22_ci_within_twenty_minutes.rst`).
 Every timing, power and IR figure rests on the abstract SRAM models (typical views, derated by
 10%) and is an estimate.
 
@@ -75,6 +75,7 @@ Every timing, power and IR figure rests on the abstract SRAM models (typical vie
 | Repeatable flow | a stage run again on the same inputs at the pinned thread count writes the same database | a second build of commit e6fe452 wrote every database of both levels, synthesis to the last ECO round, byte for byte (the GDS files differ only in their dates); release 1.0's databases equal them too, and so do those of the three runs of release 1.1's design (commits 5bbcccc, 386896f and 0f3ac9f) but the top's floorplan, placement and tree, which store other clock layers; the three runs equal each other in every database | run 48, record r17; runs 49 to 52, record r18; runs 53 to 60, record r19; runs 61 to 64, record r20 |
 | Slice parity ECO (`make slice-parity-eco`, `signoff/rop_slice_eco.toml`) | SIGNOFF PASS; at most 600 cells added, none moved, removed or resized, at most 1,000 nets rerouted | **SIGNOFF PASS** as a release run, 29 checks, the frozen table and the goals among them: 308 cells added, 0 moved, removed or resized, 684 nets rerouted; setup +0.0038 ns at SS, hold +0.0062 ns at FF, IR drop 0.77% (4.84 mV) and 41.5 mW at SS (estimates), port skew 0.0415 ns | run 62 (release 1.1), runs 58 and 54; runs 50, 46 and 42 gave the same figures but power |
 | Top parity ECO (`make top-parity-eco`, `signoff/rop_top_eco.toml`) | SIGNOFF PASS; at most 16 cells added, none moved, removed or resized, at most 32 nets rerouted | **SIGNOFF PASS** as a release run, 30 checks, the frozen table, the levels check, the goals and the record among them: 4 cells added (buffers on the four slow `err_parity` nets), 0 moved, removed or resized, 13 nets rerouted (the stage's 8 and five neighbours that the detailed router rewired); setup +0.0315 ns at SS, hold +0.0084 ns at FF, IR drop 0.71% (4.49 mV) and 340.0 mW at SS (estimates), port skew 0.0580 ns | run 64 (release 1.1, record r20), runs 60 and 56 (record r19); runs 52 and 47 gave the same figures but power |
+| CI time (`.ci/run`, `make test`) | aim of 20 minutes (1,200 s) | 855 s on 15 cores, 9,636 s of CPU time (more than 1,200 s on eight cores) | commit 91bb0c2, record r22 |
 | `FIGURE fragments_per_cycle` | at least 8.0 | 8.0 | bench run `workload`, in runs 61 to 64 and CI |
 | Stall rate, overlapping coverage | follows the depth | 0.563 | bench run `overlap` |
 | Intake to wake, release to wake | at most 8 and 7 cycles | 7 and 6, exact | bench run `latency` |
@@ -105,9 +106,11 @@ at FF 0.6 ps (runs 61 and 63); both pass, with no margin for a change of the SRA
 timing, power and IR figure is an estimate on the abstract SRAM models and needs the real memories'
 views before tape-out. `make model` (the Murphi models, outside CI) passed at commit 386896f,
 whose models and bench are those of the release commit (6 min 9 s; pipeline 913,509 states, record r19).
-The four-state reset check cannot show whether its SRAM models start unknown: with `bit` storage in
-place of `logic`, so that every word starts at 0, it gives the same result, since in the frozen RTL
-no port shows an unwritten word (record r21).
+CI meets its 20-minute aim on 15 cores but could not on eight: its CPU time alone, 9,636 s, is over
+20 minutes on eight cores, most of it the sign-off's mutant runs (record r22). The four-state reset
+check cannot show whether its SRAM models start unknown: with `bit` storage in place of `logic`, so
+that every word starts at 0, it gives the same result, since in the frozen RTL no port shows an
+unwritten word (record r21).
 
 Own checks outside CI, run by `make signoff`: `make layout-report` (utilization, channels and
 threshold-voltage mix; the slice's floorplan and routed utilization), `make layout-stages` (the cells
@@ -119,13 +122,15 @@ fail on a bad input.
 The four-state check's own SRAM models are checked in CI: `make xcheck-models` runs nine bench runs
 (all but `parity`, which needs the bench models' bit-flip hook) over `rop_top` with the two plain
 models of `scripts/xcheck` in place of the bench's, and `make xcheck-models-negative` applies eleven
-one-line faults to them, among them a write or a read on the inverted enable, and passes only when
-a bench run fails on each. Three more one-line faults (`data_128x64`, `wclk_64x64` and
+one-line faults to copies of them, among them a write or a read on the inverted enable, builds one
+bench that holds the plain models and all eleven faulty copies side by side (a plusarg selects whose
+read data each model passes on), and passes only when the plain selection passes all nine runs and
+a bench run fails on each fault. Three more one-line faults (`data_128x64`, `wclk_64x64` and
 `wclk_128x64`) pass every bench run: no port of `rop_top` can show them, for reasons read from the
 RTL and given in the specification, section Four-state reset check (record
 `runs/r21_plain_sram_models_under_the_bench.rst`). `make xcheck` runs `make xcheck-models`
 first, so the `xcheck` step of `make signoff` does too; that step and `make xcheck-eco` were run
-alone at commit bf02abf, and `make signoff` as a whole was last run at the release commit 0f3ac9f.
+alone at commit 91bb0c2 and passed (record r22), and `make signoff` as a whole was last run at the release commit 0f3ac9f.
 
 ## Tools
 
@@ -147,7 +152,7 @@ The flow uses the tools installed on the machine and the ASAP7 platform under `$
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: lock, design, bench, coverage and mutants at both levels, the slice through global placement with its checks, `signoff run --early` at both levels, the model cases' index, and the bench over the four-state check's plain SRAM models with its eleven bad inputs |
+| `make test` | the CI test: lock, design, bench, coverage and mutants at both levels, the slice through global placement with its checks, `signoff run --early` at both levels, the model cases' index, and the bench over the four-state check's plain SRAM models with its eleven bad inputs; the checks run side by side, four at a time (`CI_JOBS`), the top's function checks first |
 | `make slice-place`, `make top-place` | a level through detailed placement, checkpoints in `build/LEVEL/` |
 | `make slice-abstract` | the slice's LEF and Liberty views for the top, and its mean register clock latency at each corner |
 | `make slice-final`, `make top-final` | a level through clock tree, routing and fill to `build/LEVEL/6_final.gds` (the slice also with post-route repair) |
@@ -159,7 +164,7 @@ The flow uses the tools installed on the machine and the ASAP7 platform under `$
 | `make layout-report` | utilization, channels and threshold-voltage mix of both routed levels |
 | `make xcheck` | `make xcheck-models`, then the four-state reset check of `rop_top` in Icarus |
 | `make xcheck-models` | the bench's runs but `parity` over `rop_top` with the four-state check's plain SRAM models (`XCHECK_MODELS_BAD=NAME` applies one of the one-line faults listed in `scripts/xcheck/models.sh`) |
-| `make xcheck-models-negative` | eleven one-line faults in the plain SRAM models, each of which must fail a bench run (in CI) |
+| `make xcheck-models-negative` | eleven one-line faults in the plain SRAM models, in one bench build, each of which must fail a bench run while the plain models pass every run (in CI) |
 | `make check-floorplan` | the placed slice against the floorplan and scan targets |
 | `make pictures` | pictures of the placed and routed levels |
 | `make model` | the two Murphi models (about six minutes) |
