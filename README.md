@@ -75,7 +75,7 @@ Every timing, power and IR figure rests on the abstract SRAM models (typical vie
 | Repeatable flow | a stage run again on the same inputs at the pinned thread count writes the same database | a second build of commit e6fe452 wrote every database of both levels, synthesis to the last ECO round, byte for byte (the GDS files differ only in their dates); release 1.0's databases equal them too, and so do those of the three runs of release 1.1's design (commits 5bbcccc, 386896f and 0f3ac9f) but the top's floorplan, placement and tree, which store other clock layers; the three runs equal each other in every database | run 48, record r17; runs 49 to 52, record r18; runs 53 to 60, record r19; runs 61 to 64, record r20 |
 | Slice parity ECO (`make slice-parity-eco`, `signoff/rop_slice_eco.toml`) | SIGNOFF PASS; at most 600 cells added, none moved, removed or resized, at most 1,000 nets rerouted | **SIGNOFF PASS** as a release run, 29 checks, the frozen table and the goals among them: 308 cells added, 0 moved, removed or resized, 684 nets rerouted; setup +0.0038 ns at SS, hold +0.0062 ns at FF, IR drop 0.77% (4.84 mV) and 41.5 mW at SS (estimates), port skew 0.0415 ns | run 62 (release 1.1), runs 58 and 54; runs 50, 46 and 42 gave the same figures but power |
 | Top parity ECO (`make top-parity-eco`, `signoff/rop_top_eco.toml`) | SIGNOFF PASS; at most 16 cells added, none moved, removed or resized, at most 32 nets rerouted | **SIGNOFF PASS** as a release run, 30 checks, the frozen table, the levels check, the goals and the record among them: 4 cells added (buffers on the four slow `err_parity` nets), 0 moved, removed or resized, 13 nets rerouted (the stage's 8 and five neighbours that the detailed router rewired); setup +0.0315 ns at SS, hold +0.0084 ns at FF, IR drop 0.71% (4.49 mV) and 340.0 mW at SS (estimates), port skew 0.0580 ns | run 64 (release 1.1, record r20), runs 60 and 56 (record r19); runs 52 and 47 gave the same figures but power |
-| CI time (`.ci/run`, `make test`) | aim of 20 minutes (1,200 s) | 855 s on 15 cores, 9,636 s of CPU time (more than 1,200 s on eight cores) | commit 91bb0c2, record r22 |
+| CI time (`.ci/run`, `make test`) | aim of 20 minutes (1,200 s) | 855 s on 15 cores, 9,636 s of CPU time (at least 1,205 s on eight cores); 826 s and 8,966 s at commit b3d6fb6 | commit 91bb0c2, record r22 |
 | `FIGURE fragments_per_cycle` | at least 8.0 | 8.0 | bench run `workload`, in runs 61 to 64 and CI |
 | Stall rate, overlapping coverage | follows the depth | 0.563 | bench run `overlap` |
 | Intake to wake, release to wake | at most 8 and 7 cycles | 7 and 6, exact | bench run `latency` |
@@ -106,8 +106,9 @@ at FF 0.6 ps (runs 61 and 63); both pass, with no margin for a change of the SRA
 timing, power and IR figure is an estimate on the abstract SRAM models and needs the real memories'
 views before tape-out. `make model` (the Murphi models, outside CI) passed at commit 386896f,
 whose models and bench are those of the release commit (6 min 9 s; pipeline 913,509 states, record r19).
-CI meets its 20-minute aim on 15 cores but could not on eight: its CPU time alone, 9,636 s, is over
-20 minutes on eight cores, most of it the sign-off's mutant runs (record r22). The four-state reset
+CI meets its 20-minute aim on 15 cores; on eight it would take at least its CPU time over eight,
+1,205 s and 1,121 s in its two runs, at the aim, most of it the sign-off's mutant runs. CI was not run
+on eight cores (record r22). The four-state reset
 check cannot show whether its SRAM models start unknown: with `bit` storage in place of `logic`, so
 that every word starts at 0, it gives the same result, since in the frozen RTL no port shows an
 unwritten word (record r21).
